@@ -1,0 +1,87 @@
+# Detector bank build: synthesis, equivalence and sign-off; the layout stages come from flow/flow.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+-include flow/flow.mk
+
+BUILD := build
+
+# RTL sources, as the design descriptions list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+DETECTOR_FILES ?= $(call design_files,designs/mlse_detector.json)
+BANK_FILES ?= $(call design_files,designs/mlse_bank.json)
+
+.PHONY: help
+help:
+	@echo "synth-detector synth-bank    synthesis of each level"
+	@echo "equiv-detector [NETLIST=...] partition netlist against its RTL"
+	@echo "early-detector early-bank    early sign-off on the synthesized netlists"
+	@echo "design                       lock and design checks at both levels"
+	@echo "signoff-detector signoff-bank signoff"
+
+# synthesis
+.PHONY: synth-detector synth-bank
+synth-detector: $(BUILD)/mlse_detector/synth.v
+synth-bank: $(BUILD)/mlse_bank/synth.v
+
+$(BUILD)/mlse_detector/synth.v: $(DETECTOR_FILES) constraints/mlse_detector_func.sdc $(SYNTH_SCRIPT)
+	@test -n "$(DETECTOR_FILES)" || { echo "no RTL listed in designs/mlse_detector.json"; exit 1; }
+	mkdir -p $(@D)
+	rm -f $@
+	$(SYNTH_RUN) mlse_detector $(@D) constraints/mlse_detector_func.sdc reset=rst_n \
+	    $(DETECTOR_FILES) 2>&1 | tee $(@D)/synth.log
+	python3 scripts/check_vt_mix.py $@ | tee $(@D)/vt_mix.txt
+
+# The partition is a hardened block at the top, so synthesis leaves it as a black box, timed by
+# the partition's slow view once the layout has written it and by guessed pin times before that.
+PARTITION_VIEW := $(BUILD)/mlse_detector/mlse_detector_slow.lib
+$(BUILD)/mlse_bank/synth.v: SYNTH_ALLOW = $(if $(wildcard $(PARTITION_VIEW)),$(SYNTH_ALLOW_BOX_VIEW),$(SYNTH_ALLOW_BOX_TIMES))
+$(BUILD)/mlse_bank/synth.v: $(BANK_FILES) constraints/mlse_bank_func.sdc $(SYNTH_SCRIPT) $(wildcard $(PARTITION_VIEW))
+	@test -n "$(BANK_FILES)" || { echo "no RTL listed in designs/mlse_bank.json"; exit 1; }
+	mkdir -p $(@D)
+	rm -f $@
+	$(SYNTH_RUN) mlse_bank $(@D) constraints/mlse_bank_func.sdc reset=rst_n reset=hresetn \
+	    blackbox=mlse_detector $(addprefix lib=,$(wildcard $(PARTITION_VIEW))) \
+	    $(BANK_FILES) 2>&1 | tee $(@D)/synth.log
+	python3 scripts/check_vt_mix.py $@ | tee $(@D)/vt_mix.txt
+
+# equivalence
+NETLIST ?= $(BUILD)/mlse_detector/synth.v
+
+.PHONY: equiv-detector
+equiv-detector: $(BUILD)/mlse_detector/synth.v
+	$(EQUIV_RUN) mlse_detector $(NETLIST) $(BUILD)/mlse_detector/stages \
+	    $(BUILD)/mlse_detector/equiv $(DETECTOR_FILES)
+
+# sign-off
+# Each run gets its own folder, because a run empties its folder first.
+EARLY_DETECTOR ?= $(BUILD)/mlse_detector/synth.v
+EARLY_BANK ?= $(BUILD)/mlse_bank/synth.v
+
+.PHONY: lock design early-detector early-bank signoff-detector signoff-bank signoff
+lock:
+	signoff lock
+
+design:
+	signoff run signoff/mlse_detector.toml --only lock,design --out $(BUILD)/signoff/design_mlse_detector
+	signoff run signoff/mlse_bank.toml --only lock,design --out $(BUILD)/signoff/design_mlse_bank
+
+early-detector: $(EARLY_DETECTOR)
+	signoff run signoff/mlse_detector.toml --early $(EARLY_DETECTOR) --out $(BUILD)/signoff/early_mlse_detector
+
+early-bank: $(EARLY_BANK)
+	signoff run signoff/mlse_bank.toml --early $(EARLY_BANK) --out $(BUILD)/signoff/early_mlse_bank
+
+signoff-detector:
+	signoff run signoff/mlse_detector.toml -j $(THREADS) --out $(BUILD)/signoff/mlse_detector
+
+# The top's level check needs the partition's whole run first.
+signoff-bank:
+	signoff run signoff/mlse_bank.toml -j $(THREADS) --out $(BUILD)/signoff/mlse_bank
+
+signoff: signoff-detector
+	$(MAKE) signoff-bank

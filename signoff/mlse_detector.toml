@@ -1,0 +1,38 @@
+include = "signoff/mlse_detector.limits.toml"
+design = "designs/mlse_detector.json"
+
+[files]
+synth = "build/mlse_detector/synth.v"
+def = "build/mlse_detector/final.def"
+gds = "build/mlse_detector/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_detector_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_detector_shift.sdc"]
+
+# Every partition port is registered inside and at the neighbouring top stage, so each side takes half the period.
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes a synchronous reset from the top, so test mode selects nothing inside it; the port keeps the scan interface alike at both levels"
