@@ -1,0 +1,160 @@
+# Views, stage databases and the checks that every stage runs
+
+set flow_dir [file dirname [file normalize [info script]]]
+set design $::env(DESIGN_NAME)
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+file mkdir $results
+
+# LAYOUT_SETTINGS can point at a trial copy of the level's settings.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+} else {
+  source [file join $flow_dir $design settings.tcl]
+}
+set_thread_count $::env(NUM_CORES)
+
+proc read_views {} {
+  global platform lib_corner
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach lef [concat [glob $platform/lef/fakeram7_128x64.lef] $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  # The kit holds a later copy of one fast library beside the 2021 set, so
+  # only the 2021 and 2022 releases are read.
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${lib_corner}_nldm_2\[12\]????.lib*] {
+    read_liberty $lib
+  }
+  foreach lib [concat [glob $platform/lib/NLDM/fakeram7_128x64.lib] $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+# Every SDC warning stops the run, because a name that matches nothing
+# silently drops its constraint.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC_FILE)
+  set messages [utl::teeStringEnd]
+  set problems [regexp -all -line {^\[(WARNING|ERROR)} $messages]
+  if {$problems} {
+    error "constraints: $problems warnings while reading $::env(SDC_FILE)"
+  }
+  source $::platform/setRC.tcl
+  check_constraints
+}
+
+# Raw asynchronous inputs that the SDC bounds by set_max_delay alone have no
+# arrival for the timer, so their own port and the first flops they reach are
+# the only findings of check_setup that may stand.
+proc check_constraints {} {
+  global async_inputs
+  with_output_to_variable report {check_setup -verbose}
+  set kind ""
+  set faults {}
+  foreach line [split $report \n] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> kind]} continue
+    set name [string trim $line]
+    if {$kind in {"input port missing set_input_delay" "input ports missing set_input_delay"}
+        && $name in $async_inputs} continue
+    if {$kind in {"unconstrained endpoint" "unconstrained endpoints"} && [llength $async_inputs]} {
+      set starts [lmap pin [get_fanin -to [get_pins $name] -startpoints_only] {get_full_name $pin}]
+      if {[llength $starts] && [llength [lmap start $starts {expr {$start in $async_inputs ? [continue] : $start}}]] == 0} continue
+    }
+    lappend faults [expr {$kind eq "" ? $line : "$kind: $name"}]
+  }
+  if {[llength $faults]} {
+    puts $report
+    error "constraints: check_setup is not clean ([lindex $faults 0])"
+  }
+}
+
+proc load_stage {database} {
+  read_views
+  read_db [file join $::results $database]
+  read_constraints
+}
+
+proc save_stage {name {with_def 0}} {
+  write_db [file join $::results $name.odb]
+  if {$with_def} {
+    write_def [file join $::results $name.def]
+  }
+}
+
+# Macros must lie inside the core, on the manufacturing grid, fixed and apart.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set obox [$other getBBox]
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax]
+          && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "macros: [join $faults {; }]"
+  }
+  puts "macros: [llength $macros] placed legally"
+}
+
+# Every supply pin must sit on a supply net of its own kind.
+proc check_supplies {} {
+  set faults 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr faults
+        if {$faults <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$faults} {
+    error "supplies: $faults supply pins are not on a supply net of their kind"
+  }
+}
+
+proc report_slack {stage} {
+  estimate_parasitics -placement
+  set worst [format %.1f [worst_slack -max]]
+  set wns [format %.1f [expr {min(0.0, $worst)}]]
+  set tns [format %.1f [total_negative_slack -max]]
+  puts "slack after $stage at $::lib_corner: WNS $wns ps, TNS $tns ps, worst setup slack $worst ps"
+  set report [open [file join $::results $stage.slack.txt] w]
+  puts $report "corner $::lib_corner\nworst_slack_ps $worst\nwns_ps $wns\ntns_ps $tns"
+  close $report
+  report_checks -path_delay max -group_path_count 3 -format end
+}

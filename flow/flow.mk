@@ -1,0 +1,95 @@
+# Layout stages from floorplan to detailed placement, for each level
+# The router's command line, $(PNR), and THREADS come from the tools include.
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_ROOT ?= build
+PYTHON ?= python3
+
+NETLIST_mlse_detector ?= build/mlse_detector/synth.v
+NETLIST_mlse_bank ?= build/mlse_bank/synth.v
+SDC_mlse_detector ?= constraints/mlse_detector_func.sdc
+SDC_mlse_bank ?= constraints/mlse_bank_func.sdc
+
+# The top sees the partition through its abstract and slow timing view.
+PARTITION_DIR ?= $(LAYOUT_ROOT)/mlse_detector
+VIEWS_mlse_bank = $(PARTITION_DIR)/mlse_detector.lef $(PARTITION_DIR)/mlse_detector_slow.lib
+LEFS_mlse_bank = $(PARTITION_DIR)/mlse_detector.lef
+LIBS_mlse_bank = $(PARTITION_DIR)/mlse_detector_slow.lib
+
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) \
+  RESULTS_DIR=$(LAYOUT_ROOT)/$(1) SDC_FILE=$(SDC_$(1)) SYNTH_NETLIST_FILES=$(NETLIST_$(1)) \
+  ADDITIONAL_LEFS="$(LEFS_$(1))" ADDITIONAL_LIBS="$(LIBS_$(1))"
+
+# One stage: its log is kept, its end shown on failure, its wall time recorded
+define run_stage
+	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	@mkdir -p $(LAYOUT_ROOT)/$(1)
+	@echo "layout $(1): $(2)"
+	@start=$$(date +%s); \
+	$(call layout_env,$(1)) $(4) $(PNR) $(3) > $(LAYOUT_ROOT)/$(1)/$(2).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_ROOT)/$(1)/$(2).log; echo "layout $(1): $(2) failed"; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_ROOT)/$(1)/runtime.txt; \
+	grep -h "^slack after\|^scan:\|^macros:\|^hold room\|^partition\|^die \|^far stage\|^west block" $(LAYOUT_ROOT)/$(1)/$(2).log || true
+endef
+
+.SECONDEXPANSION:
+LAYOUT_STAGES := 1_floorplan 2_scan 3_global_place 4_scan_stitch 5_detail_place
+.SECONDARY: $(foreach level,mlse_detector mlse_bank,$(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_ROOT)/$(level)/$(stage).odb))
+
+$(LAYOUT_ROOT)/%/1_floorplan.odb: $$(NETLIST_$$*) $$(SDC_$$*) $$(VIEWS_$$*) flow/common.tcl flow/%/settings.tcl flow/%/floorplan.tcl
+	@rm -f $(@D)/runtime.txt
+	$(call run_stage,$*,1_floorplan,flow/$*/floorplan.tcl)
+
+$(LAYOUT_ROOT)/%/2_scan.odb: $(LAYOUT_ROOT)/%/1_floorplan.odb flow/scan_swap.tcl
+	$(call run_stage,$*,2_scan,flow/scan_swap.tcl)
+
+$(LAYOUT_ROOT)/%/3_global_place.odb: $(LAYOUT_ROOT)/%/2_scan.odb flow/global_place.tcl
+	$(call run_stage,$*,3_global_place,flow/global_place.tcl)
+
+$(LAYOUT_ROOT)/%/4_scan_stitch.odb: $(LAYOUT_ROOT)/%/3_global_place.odb flow/scan_stitch.tcl
+	$(call run_stage,$*,4_scan_stitch,flow/scan_stitch.tcl)
+
+$(LAYOUT_ROOT)/%/5_detail_place.odb: $(LAYOUT_ROOT)/%/4_scan_stitch.odb flow/detail_place.tcl
+	$(call run_stage,$*,5_detail_place,flow/detail_place.tcl)
+
+# Floorplan and scan targets, from the placed DEF
+$(LAYOUT_ROOT)/%/floorplan_check.txt: $(LAYOUT_ROOT)/%/5_detail_place.odb scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --def $(@D)/5_detail_place.def --settings flow/$*/settings.tcl \
+	  --limits signoff/$*.limits.toml $(addprefix --lef ,$(KIT_LEFS) $(LEFS_$*)) \
+	  --json $(@D)/floorplan_check.json > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -n 1 $@
+
+# Partition views, one corner a session
+$(PARTITION_DIR)/mlse_detector.lef $(PARTITION_DIR)/mlse_detector_slow.lib &: $(PARTITION_DIR)/floorplan_check.txt flow/views.tcl
+	$(call run_stage,mlse_detector,views_slow,flow/views.tcl,LIB_CORNER=SS VIEW_NAME=slow)
+
+$(PARTITION_DIR)/mlse_detector_typical.lib: $(PARTITION_DIR)/floorplan_check.txt flow/views.tcl
+	$(call run_stage,mlse_detector,views_typical,flow/views.tcl,LIB_CORNER=TT VIEW_NAME=typical)
+
+$(PARTITION_DIR)/mlse_detector_fast.lib: $(PARTITION_DIR)/floorplan_check.txt flow/views.tcl
+	$(call run_stage,mlse_detector,views_fast,flow/views.tcl,LIB_CORNER=FF VIEW_NAME=fast)
+
+# Pictures of the placed levels, drawn by OpenROAD without a display
+doc/images/%_placed.png: $(LAYOUT_ROOT)/%/floorplan_check.txt flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(LEFS_$*)" \
+	  DEF_FILE=$(LAYOUT_ROOT)/$*/5_detail_place.def IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT_ROOT)/$*/picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_ROOT)/$*/picture.log; exit 1; }
+	test -s $@
+
+IMAGE_RESOLUTION_mlse_detector ?= 0.12
+IMAGE_RESOLUTION_mlse_bank ?= 0.5
+
+.PHONY: place-detector views-detector place-bank images layout
+place-detector: $(PARTITION_DIR)/floorplan_check.txt
+views-detector: $(PARTITION_DIR)/mlse_detector.lef $(PARTITION_DIR)/mlse_detector_slow.lib \
+  $(PARTITION_DIR)/mlse_detector_typical.lib $(PARTITION_DIR)/mlse_detector_fast.lib
+place-bank: $(LAYOUT_ROOT)/mlse_bank/floorplan_check.txt
+images: doc/images/mlse_detector_placed.png doc/images/mlse_bank_placed.png
+layout: views-detector place-bank

@@ -1,0 +1,89 @@
+# Detector bank top: layout settings by stage
+
+# Views
+set lib_corner SS
+
+# Constraints
+# Inputs bounded by set_max_delay alone, with no port delay
+set async_inputs {rst_n hresetn}
+
+# Floorplan
+# Eight partitions in a row between a west block and an east gap, with a
+# north strip for the sample fan-out and broadcast pipeline and a south strip
+# for decision collection.
+set site asap7sc7p5t
+set core_margin 1.08
+set west_block_width 30.0
+set east_gap 4.0
+set north_strip 10.0
+set south_strip 12.0
+set channel_target 10.0
+set channel_limit 12.0
+set die_aspect_range {5.5 7.0}
+# The partitions fill most of the core, so the top's utilization follows
+# from their size, the channels and the strips.
+set utilization_target 75.0
+set utilization_tolerance 3.0
+
+# Partitions
+# Partition offsets are kept on a 0.432 um step, a common multiple of the
+# site width and the M5 track pitch, so that their pins land on the top's tracks.
+set partition_pattern u_detector_*
+set partition_count 8
+set partition_step 0.432
+set macro_halo 1.08
+set west_block_cells {u_register_file* u_config_crossing* u_status_crossing* u_target_unit* u_core_control* u_*reset_sync*}
+set far_stage_pattern u_collect_%d.u_far_stage*
+set far_stage_box {8.0 8.0}
+set far_stage_tolerance 6.0
+
+# Pins
+set pin_layer_north_south M5
+set pin_layer_east_west M4
+set pins_above_partition {eq_count_%d* eq_data_%d*}
+set pins_below_partition {dec_valid_%d dec_symbols_%d*}
+set pins_north {eq_* est_*}
+set pins_north_west_end {est_*}
+set pins_south {dec_*}
+set pins_east {}
+set pins_west {h* clk rst_n scan_en test_mode scan_in* scan_out*}
+
+# Taps and power grid
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_distance_limit 30
+set rail_layer M1
+set rail_width 0.018
+set strap_layers {M5 M6 M7}
+set strap_widths {0.12 0.288 0.544}
+set strap_spacings {0.072 0.096 0.128}
+set strap_pitches {5.4 5.4 10.8}
+set strap_offsets {0.3 0.513 2.0}
+set supply_pin_layer M7
+set partition_supply_layers {M6 M7}
+set macro_supply_layers {M4 M5}
+# The kit's rules want V6 cuts further apart than the via generator puts them.
+set upper_cut_pitch 0.078
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# Scan
+# Top chain c runs through its partition chain and then through the top
+# flops near that partition. The west block's core and fabric flops take the
+# last two chains.
+set scan_enable_port scan_en
+set scan_in_ports scan_in*
+set scan_out_ports scan_out*
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+set chain_length_limit 3500
+set synchronizer_first_stage {*meta_q*}
+set west_chains {clk hclk}
+set west_head_flops 1
+set west_tail_flops 1
+
+# Placement
+set place_density 0.6
+set place_seed 1

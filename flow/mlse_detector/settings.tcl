@@ -1,0 +1,72 @@
+# Detector partition: layout settings by stage
+
+# Views
+set lib_corner SS
+
+# Constraints
+# Inputs bounded by set_max_delay alone, with no port delay
+set async_inputs {}
+
+# Floorplan
+# Sized from the synthesized netlist plus the scan flops and taps, at the
+# utilization target. Redo both when synthesis changes the cell area.
+set site asap7sc7p5t
+set core_width 96.822
+set core_height 116.37
+set core_margin 1.08
+set utilization_target 54.0
+set utilization_tolerance 2.0
+
+# Macros
+# Sample RAMs go in the north corners and survivor RAMs in the south ones,
+# flush with the core. Pins sit on the macro's left edge, so the west copies
+# are mirrored to face the engines.
+set macro_places {
+  *sample_ram_0*   north_west MY
+  *sample_ram_1*   north_east R0
+  *survivor_ram_0* south_west MY
+  *survivor_ram_1* south_east R0
+}
+set macro_halo 0.54
+set hold_buffers_per_input 5
+set hold_buffer_master BUFx2_ASAP7_75t_R
+set hold_room_density 0.5
+
+# Pins
+set pin_layer_north_south M5
+set pin_layer_east_west M4
+set pins_north {in_count* in_data* tgt_* rst_n scan_en test_mode scan_in* scan_out*}
+set pins_south {clk dec_* stat_*}
+set pins_east {}
+set pins_west {}
+
+# Taps and power grid
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_distance_limit 30
+set rail_layer M1
+set rail_width 0.018
+set strap_layers {M5 M6}
+set strap_widths {0.12 0.288}
+set strap_spacings {0.072 0.096}
+set strap_pitches {5.4 5.4}
+set strap_offsets {0.3 0.513}
+set supply_pin_layer M6
+set macro_supply_layers {M4 M5}
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# Scan
+set scan_enable_port scan_en
+set scan_in_ports scan_in*
+set scan_out_ports scan_out*
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+set chain_length_limit 3500
+set synchronizer_first_stage {}
+
+# Placement
+set place_density 0.62
+set place_seed 1
