@@ -127,19 +127,26 @@ module mlse_target_unit
     for (int p = 0; p < PARTITIONS; p++) begin
       if (!rst_n) begin
         table_valid_q[p] <= 1'b0;
-        table_target_q[p] <= '0;
-      end else if (host_hit[p]) begin
+      end else if (host_hit[p] || estimate_hit[p]) begin
         table_valid_q[p] <= 1'b1;
+      end
+    end
+  end
+
+  // The targets themselves have no reset, because the reset would reach over a hundred flops on
+  // the table's critical write path. An entry is only used or reported while its valid bit is set.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (host_hit[p]) begin
         table_target_q[p] <= host_target;
       end else if (estimate_hit[p]) begin
-        table_valid_q[p] <= 1'b1;
         table_target_q[p] <= lookup_target_q;
       end
     end
   end
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : pack_entry
-    assign table_entries[p*(TARGET_BITS+1) +: TARGET_BITS+1] = {table_valid_q[p], table_target_q[p]};
+    assign table_entries[p*(TARGET_BITS+1) +: TARGET_BITS+1] = table_valid_q[p] ? {1'b1, table_target_q[p]} : '0;
   end
 
   // broadcast selection
