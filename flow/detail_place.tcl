@@ -7,7 +7,18 @@ load_stage 4_scan_stitch.odb
 # the cells are legalized.
 estimate_parasitics -placement
 repair_design
+
+# Scan hops are timed in mission mode too, because the scan flop's SI arc
+# has no condition on SE.
+repair_timing -setup
 global_connect
+detailed_placement
+
+# Legalizing moves some cells by up to 100 um, which undid the first repair
+# on paths of the west block, so setup is repaired once more on the legal
+# places.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 check_macros

@@ -37,20 +37,24 @@ proc split_by_x {cells parts} {
   return $bands
 }
 
-# Flops snake through columns of about ten microns. A chain must not end on
-# a synchronizer's first stage, because shift would then capture straight
-# from the other clock domain.
+# Flops snake through lanes about ten microns wide, from west to east. An
+# even number of lanes brings the chain back to the north side, where the
+# scan pins are. A chain must not end on a synchronizer's first stage,
+# because shift would then capture straight from the other clock domain.
 proc chain_order {cells} {
   global dbu synchronizer_first_stage
   if {![llength $cells]} {
     return {}
   }
-  set column [expr {10 * $dbu}]
-  set x0 [tcl::mathfunc::min {*}[lmap inst $cells {lindex [$inst getLocation] 0}]]
+  set xs [lmap inst $cells {lindex [$inst getLocation] 0}]
+  set x_west [tcl::mathfunc::min {*}$xs]
+  set x_east [tcl::mathfunc::max {*}$xs]
+  set lanes [expr {max(2, 2 * round(($x_east - $x_west) / (20.0 * $dbu)))}]
+  set lane_width [expr {($x_east - $x_west + 1.0) / $lanes}]
   set keyed {}
   foreach inst $cells {
     lassign [$inst getLocation] x y
-    set lane [expr {($x - $x0) / $column}]
+    set lane [expr {int(($x - $x_west) / $lane_width)}]
     lappend keyed [list $lane [expr {$lane % 2 ? $y : -$y}] $inst]
   }
   set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
@@ -65,9 +69,133 @@ proc chain_order {cells} {
   return $order
 }
 
+# The flop of a pool nearest a point, taken out of the pool, passing over
+# flops that drive the given partition
+proc take_nearest {pool_name x y {partition ""}} {
+  upvar $pool_name pool
+  set best -1
+  for {set index 0} {$index < [llength $pool]} {incr index} {
+    if {$partition ne "" && [drives $partition [lindex $pool $index]]} continue
+    lassign [[lindex $pool $index] getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    return ""
+  }
+  set inst [lindex $pool $best]
+  set pool [lreplace $pool $best $best]
+  return $inst
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc by_x {cells {order -increasing}} {
+  lmap item [lsort -integer $order -index 0 [lmap inst $cells {list [lindex [$inst getLocation] 0] $inst}]] {lindex $item 1}
+}
+
+# The cell of a list nearest a given one
+proc nearest {inst cells} {
+  set best ""
+  foreach other $cells {
+    set gap [distance $inst $other]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $other
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
+# A top band from east to west, ending in the north strip. The south strip
+# flops are taken in one excursion, which leaves the north strip and rejoins
+# it where the two strips have flops nearest each other, because every
+# crossing of the partition row is already about 120 um long.
+proc band_order {cells north_edge} {
+  set north {}
+  set south {}
+  foreach inst $cells {
+    if {[lindex [$inst getLocation] 1] >= $north_edge} {
+      lappend north $inst
+    } else {
+      lappend south $inst
+    }
+  }
+  if {![llength $south] || [llength $north] < 2} {
+    return [by_x $cells -decreasing]
+  }
+
+  # Crossings: down onto the south flop nearest the north strip and back up
+  # from the next nearest
+  set ranked [lsort -integer -index 0 [lmap inst $south {list [distance $inst [nearest $inst $north]] $inst}]]
+  set south_first [lindex $ranked 0 1]
+  set south_last [lindex $ranked end 1]
+  if {[llength $ranked] > 1} {
+    set south_last [lindex $ranked 1 1]
+  }
+  set down [nearest $south_first $north]
+  set up [nearest $south_last [lsearch -all -inline -not -exact $north $down]]
+
+  # South flops between the two crossings, nearest first
+  set excursion [list $south_first]
+  set left [lmap inst $south {expr {$inst in [list $south_first $south_last] ? [continue] : $inst}}]
+  while {[llength $left]} {
+    set next [nearest [lindex $excursion end] $left]
+    lappend excursion $next
+    set left [lsearch -all -inline -not -exact $left $next]
+  }
+  if {$south_last ne $south_first} {
+    lappend excursion $south_last
+  }
+
+  # North flops east of the upward crossing come first, the rest after it.
+  set up_x [lindex [$up getLocation] 0]
+  set before {}
+  set after {}
+  foreach inst $north {
+    if {$inst eq $down || $inst eq $up} continue
+    if {[lindex [$inst getLocation] 0] >= $up_x} {
+      lappend before $inst
+    } else {
+      lappend after $inst
+    }
+  }
+  return [concat [by_x $before -decreasing] $down $excursion $up [by_x $after -decreasing]]
+}
+
 # Buffers, inverters and ties that placement put on a scan port's net
 proc is_repeater {inst} {
   expr {[regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]}
+}
+
+# Whether a flop's output reaches a partition, through repeaters
+proc drives {partition inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $partition} {
+        return 1
+      }
+      if {[$iterm isInputSignal] && [is_repeater $load]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
 }
 
 proc net_driver {net} {
@@ -182,19 +310,21 @@ if {![dict size $through]} {
     puts "scan: chain on $clock, [llength $order] flops, [$scan_in getName] to [$scan_out getName]"
   }
 } else {
-  # Top: each partition chain picks up the top flops of its own column,
-  # and the west block's flops take one chain a clock.
+  # Top: partitions from west to east, and the top flops on the core clock
+  # sorted into the column of the partition they lie beside.
   set partitions [lsort -integer -index 0 [lmap name [dict keys $through] {
     set inst [$block findInst $name]
     list [[$inst getBBox] xMin] $inst
   }]]
   set west_edge [lindex $partitions 0 0]
+  set north_edge [[[lindex $partitions 0 1] getBBox] yMax]
+  set core_clock [lindex $west_chains 0]
   set columns {}
   set west {}
   foreach clock [dict keys $flops] {
     foreach inst [dict get $flops $clock] {
       set x [lindex [$inst getLocation] 0]
-      if {$x < $west_edge || $clock ne [lindex $west_chains 0]} {
+      if {$x < $west_edge || $clock ne $core_clock} {
         dict lappend west $clock $inst
         continue
       }
@@ -207,43 +337,116 @@ if {![dict size $through]} {
       dict lappend columns $column $inst
     }
   }
-  # Every partition chain starts and ends on west block flops beside the scan
-  # pins, so that no scan port path crosses the die within a port budget.
-  set core_clock [lindex $west_chains 0]
+
+  # Chain heads and tails are the west block flops nearest the corner where
+  # the scan pins and the north strip meet.
   set west_core [expr {[dict exists $west $core_clock] ? [dict get $west $core_clock] : {}}]
   set wanted [expr {[llength [concat {*}[dict values $through]]] * ($west_head_flops + $west_tail_flops)}]
-  set spare {}
-  foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $west_core] {
-    if {[llength $spare] < $wanted && ![string match $synchronizer_first_stage [$inst getName]]} {
-      lappend spare $inst
-    }
+  set keyed {}
+  foreach inst $west_core {
+    if {[string match $synchronizer_first_stage [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend keyed [list [expr {abs($west_edge - $x) + abs($north_edge - $y)}] $inst]
   }
+  set spare [lmap item [lrange [lsort -integer -index 0 $keyed] 0 [expr {$wanted - 1}]] {lindex $item 1}]
   if {[llength $spare] < $wanted} {
     error "scan: [llength $spare] west block flops for $wanted chain heads and tails"
   }
   dict set west $core_clock [lmap inst $west_core {expr {$inst in $spare ? [continue] : $inst}}]
+
+  # On its way out a chain takes one north strip flop in every column west of
+  # its partition, and one more on its way back. Transit flops are taken
+  # nearest the middle of the column, where the sample fan-out stage lies,
+  # so that every hop is about one partition pitch.
+  set transit {}
+  foreach item $partitions {
+    set name [[lindex $item 1] getName]
+    dict set transit $name [lmap inst [expr {[dict exists $columns $name] ? [dict get $columns $name] : {}}] {
+      expr {[lindex [$inst getLocation] 1] >= $north_edge ? $inst : [continue]}
+    }]
+  }
+  set outbound {}
+  set inbound {}
+  set transit_y [expr {$north_edge + round($north_strip / 2 * $dbu)}]
+  for {set index [expr {[llength $partitions] - 1}]} {$index >= 0} {incr index -1} {
+    set partition [lindex $partitions $index 1]
+    set name [$partition getName]
+    foreach chain [dict get $through $name] {
+      set out {}
+      set back {}
+      for {set column 0} {$column < $index} {incr column} {
+        set column_box [[lindex $partitions $column 1] getBBox]
+        set column_name [[lindex $partitions $column 1] getName]
+        set pool [dict get $transit $column_name]
+        set centre [expr {([$column_box xMin] + [$column_box xMax]) / 2}]
+        # The flop that feeds the partition's scan input must not drive the
+        # partition too: its timing model cannot know that two of its inputs
+        # switch as one, and the timer warns.
+        set avoid [expr {$column == $index - 1 ? $partition : ""}]
+        lappend out [take_nearest pool $centre $transit_y $avoid]
+        lappend back [take_nearest pool $centre $transit_y]
+        if {"" in [concat $out $back]} {
+          error "scan: too few north strip flops beside $column_name for the chains passing it"
+        }
+        dict set transit $column_name $pool
+      }
+
+      # The scan inputs sit at the partition's east end, about one and a half
+      # pitches from the last transit flop. A flop between the two, in that
+      # column or the partition's own, shortens the longer hop where one is free.
+      if {[llength $out]} {
+        lassign [[lindex $out end] getLocation] last_x last_y
+        lassign [[$partition findITerm [string map {scan_out scan_in} [[[lindex $chain 1] getMTerm] getName]]] getAvgXY] - pin_x pin_y
+        set longest [expr {abs($pin_x - $last_x) + abs($pin_y - $last_y)}]
+        set bridge {}
+        foreach column_name [list [[lindex $partitions [expr {$index - 1}] 1] getName] $name] {
+          foreach inst [dict get $transit $column_name] {
+            lassign [$inst getLocation] x y
+            set hop [expr {max(abs($x - $last_x) + abs($y - $last_y), abs($pin_x - $x) + abs($pin_y - $y))}]
+            if {$hop < $longest && ![drives $partition $inst]} {
+              set longest $hop
+              set bridge [list $column_name $inst]
+            }
+          }
+        }
+        if {[llength $bridge]} {
+          lassign $bridge column_name inst
+          dict set transit $column_name [lsearch -all -inline -not -exact [dict get $transit $column_name] $inst]
+          lappend out $inst
+        }
+      }
+      dict set outbound [lindex $chain 0] $out
+      dict set inbound [lindex $chain 0] [lreverse $back]
+    }
+  }
+  set used [concat {*}[dict values $outbound] {*}[dict values $inbound]]
+
   foreach item $partitions {
     set partition [lindex $item 1]
     set name [$partition getName]
     set chains [dict get $through $name]
-    set bands [split_by_x [expr {[dict exists $columns $name] ? [dict get $columns $name] : {}}] [llength $chains]]
+    set own [lmap inst [expr {[dict exists $columns $name] ? [dict get $columns $name] : {}}] {
+      expr {$inst in $used ? [continue] : $inst}
+    }]
+    set bands [split_by_x $own [llength $chains]]
     foreach chain $chains band $bands {
       lassign $chain scan_out driver
-      set head [chain_order [lrange $spare 0 [expr {$west_head_flops - 1}]]]
+      set head [lrange $spare 0 [expr {$west_head_flops - 1}]]
       set spare [lrange $spare $west_head_flops end]
-      set tail [chain_order [lrange $spare 0 [expr {$west_tail_flops - 1}]]]
+      set tail [lrange $spare 0 [expr {$west_tail_flops - 1}]]
       set spare [lrange $spare $west_tail_flops end]
 
-      # Head: the scan input's net now feeds the head flops, and the last of
-      # them feeds the partition's scan input.
+      # Way out: the scan input's net now feeds the head and transit flops,
+      # and the last of them feeds the partition's scan input.
+      set out [concat $head [dict get $outbound $scan_out]]
       set partition_in [$partition findITerm [string map {scan_out scan_in} [[$driver getMTerm] getName]]]
       set port_net [$partition_in getNet]
-      if {[llength $head]} {
+      if {[llength $out]} {
         set old $port_net
         set port_net [port_net_of $old]
         $partition_in disconnect
         remove_dangling $old
-        foreach inst $head {
+        foreach inst $out {
           set si [$inst findITerm SI]
           $si disconnect
           $si connect $port_net
@@ -252,9 +455,11 @@ if {![dict size $through]} {
         $partition_in connect $port_net
       }
 
-      set order [concat [chain_order $band] $tail]
+      # Way back: the band of this column from east to west, the transit
+      # flops and the tail.
+      set order [concat [band_order $band $north_edge] [dict get $inbound $scan_out] $tail]
       stitch [$driver getNet] $order $scan_out
-      puts "scan: chain through $name/[[$driver getMTerm] getName], [expr {[llength $head] + [llength $order]}] top flops, to [$scan_out getName]"
+      puts "scan: chain through $name/[[$driver getMTerm] getName], [expr {[llength $out] + [llength $order]}] top flops, to [$scan_out getName]"
     }
   }
   if {[llength $free] != [llength $west_chains]} {

@@ -556,22 +556,59 @@ def check_chains(settings, macros, design, check, figures):
                     stack.append(repeater_output(instance, pin))
         return found
 
+    dbu = design["dbu"]
+
+    def place_of(instance, pin):
+        """Centre of a port, a flop or a partition's pin, in microns."""
+        if instance == "PIN":
+            place = design["pins"][pin]["place"]
+            if place is None:
+                raise ParseError(f"scan port {pin} is not placed")
+            return place[0] / dbu, place[1] / dbu
+        component = design["components"][instance]
+        box = footprint(component, macros, dbu)
+        if instance not in blocks:
+            return (box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu
+        rects = masters[instance]["pins"].get(pin, {}).get("rects")
+        if not rects:
+            raise ParseError(f"{component['master']} has no shape for pin {pin}")
+        x = sum(rect[1] + rect[3] for rect in rects) / 2 / len(rects)
+        y = sum(rect[2] + rect[4] for rect in rects) / 2 / len(rects)
+        width, height = masters[instance]["size"]
+        orient = component["place"][3]
+        if orient not in {"N", "FN", "S", "FS"}:
+            raise ParseError(f"orientation {orient} of {instance} not handled")
+        if orient in {"FN", "S"}:
+            x = width - x
+        if orient in {"S", "FS"}:
+            y = height - y
+        return box[0] / dbu + x, box[1] / dbu + y
+
     limit = one(settings, "chain_length_limit", int)
+    hop_limit = one(settings, "scan_hop_limit", float)
     first_stage = settings.get("synchronizer_first_stage", [])
     seen = set()
     lengths = []
+    longest_hops = []
     for port in scan_ins:
         net = design["pins"][port]["net"]
         length = 0
         clocks = set()
         last = None
         ended = False
+        here = place_of("PIN", port)
+        longest_end = port
+        longest = (0.0, port, port)
         while net is not None:
             steps = successors(net)
             if len(steps) != 1:
                 check.expect(False, f"chain from {port} has {len(steps)} successors at net {net}")
                 break
             instance, pin = steps[0]
+            there = place_of(instance, pin)
+            hop = abs(there[0] - here[0]) + abs(there[1] - here[1])
+            if hop > longest[0]:
+                longest = (hop, longest_end, pin if instance == "PIN" else f"{instance}/{pin}")
             if instance == "PIN":
                 ended = True
                 index = re.search(r"\[\d+\]$", port)
@@ -585,20 +622,29 @@ def check_chains(settings, macros, design, check, figures):
             seen.add(key)
             if instance in blocks:
                 clocks.add(clock_root(instance, design, macros, net_of, drivers))
-                net = net_of.get((instance, pin.replace("scan_in", "scan_out")))
+                out_pin = pin.replace("scan_in", "scan_out")
+                net = net_of.get((instance, out_pin))
+                here = place_of(instance, out_pin)
+                longest_end = f"{instance}/{out_pin}"
                 last = None
                 continue
             length += 1
             last = instance
             clocks.add(clock_root(instance, design, macros, net_of, drivers))
             net = net_of.get((instance, "QN"))
+            here = there
+            longest_end = instance
         lengths.append(length)
+        longest_hops.append(round(longest[0], 1))
+        check.expect(longest[0] <= hop_limit,
+                     f"chain from {port} hops at most {hop_limit} um ({longest[0]:.1f} um from {longest[1]} to {longest[2]})")
         check.expect(ended, f"chain from {port} reaches a scan output ({length} flops of this level)")
         check.expect(length <= limit, f"chain from {port} at most {limit} flops of this level ({length})")
         check.expect(len(clocks) <= 1 and None not in clocks, f"chain from {port} on one clock ({sorted(map(str, clocks))})")
         check.expect(last is None or not any(fnmatch.fnmatchcase(last, pattern) for pattern in first_stage),
                      f"chain from {port} does not end on a synchronizer's first stage")
     figures["chain_lengths"] = lengths
+    figures["longest_scan_hops_um"] = longest_hops
     check.expect(seen >= scan_flops, f"every scan flop on a chain ({len(scan_flops - seen)} off)")
     plain = [name for name, comp in design["components"].items()
              if re.match(r"DFF", comp["master"]) and "SI" not in macros[comp["master"]]["pins"]]

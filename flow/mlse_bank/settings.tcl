@@ -71,14 +71,18 @@ set clock_layers M4-M7
 set top_routing_layer M7
 
 # Scan
-# Top chain c runs through its partition chain and then through the top
-# flops near that partition. The west block's core and fabric flops take the
-# last two chains.
+# Top chain c walks east through the north strip to partition c/2, runs
+# through that partition's chain c%2 and the top flops beside it, and walks
+# back west. The west block's core and fabric flops take the last two chains.
 set scan_enable_port scan_en
 set scan_in_ports scan_in*
 set scan_out_ports scan_out*
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 set chain_length_limit 3500
+# No scan hop may be longer than this, in microns, because the shift path is
+# timed at the mission clock too. The longest hops needed are a crossing of
+# the partition row (about 130 um) plus half a partition width.
+set scan_hop_limit 180.0
 set synchronizer_first_stage {*meta_q*}
 set west_chains {clk hclk}
 set west_head_flops 1

@@ -65,6 +65,9 @@ set scan_in_ports scan_in*
 set scan_out_ports scan_out*
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 set chain_length_limit 3500
+# No scan hop may be longer than this, in microns, because the shift path
+# is timed at the mission clock too.
+set scan_hop_limit 150.0
 set synchronizer_first_stage {}
 
 # Placement
