@@ -85,3 +85,53 @@ signoff-bank:
 
 signoff: signoff-detector
 	$(MAKE) signoff-bank
+
+# model and test cases
+.PHONY: model-check
+model-check:
+	python3 -m model.test_model
+	python3 tests/cases/gen_cases.py --check
+	python3 model/ram_schedule.py
+
+# function checks at both levels; mutants run once the bench passes
+.PHONY: bench mutants
+bench:
+	signoff run signoff/mlse_detector.toml --only lock,design,bench --out $(BUILD)/signoff/bench_mlse_detector
+	signoff run signoff/mlse_bank.toml --only lock,design,bench --out $(BUILD)/signoff/bench_mlse_bank
+
+mutants:
+	signoff run signoff/mlse_bank.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants_mlse_bank
+
+# Own checks must fail on a bad input: each is run once on a spoiled copy.
+.PHONY: selftest
+selftest: place-detector
+	python3 scripts/selftest.py
+
+# Continuous integration: function, model, partition flow to placement with its
+# equivalence proof, and early sign-off at both levels.
+.PHONY: ci
+ci:
+	$(MAKE) model-check
+	$(MAKE) bench
+	$(MAKE) place-detector
+	$(MAKE) equiv-detector NETLIST=$(BUILD)/mlse_detector/5_detail_place.v
+	$(MAKE) early-detector EARLY_DETECTOR=$(BUILD)/mlse_detector/5_detail_place.def
+	$(MAKE) views-detector
+	$(MAKE) early-bank
+	$(MAKE) selftest
+	$(MAKE) mutants
+
+# First-synthesis sizing: the partition at each allowed engine count, from a copy of the
+# package with ENGINES changed. It decided N (see runs/).
+SIZING_COUNTS := 6 7 8
+.PHONY: sizing
+sizing: $(foreach n,$(SIZING_COUNTS),$(BUILD)/sizing/n$(n)/vt_mix.txt)
+	grep -H "^logic\|^flops\|^SLVT" $^
+
+$(BUILD)/sizing/n%/vt_mix.txt: $(DETECTOR_FILES) constraints/mlse_detector_func.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(@D)
+	sed 's/localparam int ENGINES = [0-9]*;/localparam int ENGINES = $*;/' rtl/mlse_pkg.sv > $(@D)/mlse_pkg.sv
+	$(SYNTH_RUN) mlse_detector $(@D) constraints/mlse_detector_func.sdc reset=rst_n \
+	    $(patsubst rtl/mlse_pkg.sv,$(@D)/mlse_pkg.sv,$(DETECTOR_FILES)) > $(@D)/synth.log 2>&1 \
+	    || { tail -n 20 $(@D)/synth.log; exit 1; }
+	python3 scripts/check_vt_mix.py $(@D)/synth.v > $@
