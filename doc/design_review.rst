@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed twice before and during the RTL, by reviewers who had only the specification and the plan.
+Each row is a fault that the reviewers could show with a concrete case. The fix is what the design now does, and
+the last column names the test or run that shows it. Test names are the testbench runs (``+test=NAME``) in
+``tb/mlse_bank_tb.sv`` unless another file is named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reorder bank claimed at pass start is held until about T + 218, so two banks allow a pass only every 109
+       cycles and N = 7 decides 4.11 symbols a cycle, below 4.706.
+     - serious
+     - The bank is claimed when traceback starts, in the cycle after step 79 is written. Pass k + 2 cannot start
+       traceback before its bank is drained.
+     - ``workload`` and ``capacity`` runs (rate figure); assertion in the reorder store
+   * - R2
+     - All engines of a pass want the same sample RAM in the same eight cycles, so two-word buffers starve them
+       (3.2 symbols a cycle); mid-word windows need a pass gap of 4 at N = 6.
+     - serious
+     - Three-word prefetch per engine, windows aligned to words, first words of a pass fetched during the last 16
+       steps of the previous one.
+     - ``model/ram_schedule.py`` for N = 6, 7, 8 at 6 samples a cycle; reader assertions
+   * - R3
+     - A gated partition sees no clock during reset and powers up unknown. A disable while the output holds a beat
+       repeats it every cycle in the collection stages.
+     - serious
+     - Disable is a reset through the reset pipeline, every gate enable is ORed with its reset and the root gate
+       closes only after the reset has arrived, ``dec_valid`` is masked ahead of the first collection flop.
+     - ``disable`` run; four-state reset simulation
+   * - R4
+     - A write in the first cycle after ``hresetn`` rises is completed with OKAY while the slave is still in reset,
+       and is lost.
+     - serious
+     - Address-phase flops have no reset, wait states while the register file leaves reset, ``hreadyout`` high in
+       reset.
+     - ``resets`` run, AHB access in the first cycle after each reset
+   * - R5
+     - A fabric reset after an odd number of transfers flips the request toggle and the core takes reset values in
+       mid-traffic.
+     - serious
+     - Each reset is synchronized into the other domain, both ends of each handshake are cleared by either, held
+       data has no reset, full reload with enables last.
+     - ``resets`` run, each reset alone in each cycle of a transfer
+   * - R6
+     - An estimate taken just after a core reset is binned against reset thresholds.
+     - serious
+     - ``est_ready`` rises only after the reload is complete.
+     - ``resets`` run, estimate in the first cycle that ``est_ready`` is high
+   * - R7
+     - At N = 7 the plan's own storage is 6,448 flops, so 24,000 cells in 80 x 105 um cannot hold a partition.
+     - serious
+     - The first synthesis sets N and the partition's size (see the plan, Sizing).
+     - first synthesis count; ``scripts/check_floorplan.py`` in CI
+   * - R8
+     - At N = 6 pass k + 1 starts while pass k is in its last steps, so one level table serves those steps with the
+       new target.
+     - minor
+     - Current and next level tables, selected by a pass bit that travels with each step.
+     - ``target`` run, bit-exact over back-to-back passes with a target change
+   * - R9
+     - Decision registers are unknown at the first step of memory 2, and stay unknown in four-state simulation.
+     - minor
+     - Metrics and decisions are loaded with fixed values at each window start, and the first window starts in a
+       written word.
+     - ``memory2`` run; four-state reset simulation
+   * - R10
+     - ``est_ready`` stays high in the first cycle of a core reset, so a transfer completes into a unit in reset.
+     - minor
+     - The ``est_ready`` flop takes its reset one stage ahead.
+     - ``resets`` run, estimate held valid across reset entry
+   * - R11
+     - At N = 8 a partition has about 7,500 flops, so two chains exceed 3,500 flops.
+     - minor
+     - The chain count follows the flop count.
+     - ``scripts/check_floorplan.py`` (chain lengths)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset the registers are reloaded with enables last and ``est_ready`` rises only then, so every
+       partition starts before any estimate and runs on reset levels. A target for a disabled subcarrier was dropped
+       by its partition, so an enable started without it.
+     - serious
+     - The target table lives in the target unit, outside the enable resets, and is refreshed round the broadcast
+       pipeline. A partition drops samples and starts no pass until it has a target.
+     - ``disable`` run (target written while disabled, in effect after enable); ``resets`` run
+   * - S2
+     - With 4 acquisition steps from equal metrics, a wrong path through the first decided symbol costs 3.36 against
+       6.56 for a single error in mid-window (h1 = 0.8, alternating symbols), a loss of 2.9 dB. The 12 convergence
+       steps give 5.92 at the other end.
+     - serious
+     - 12 acquisition and 4 convergence steps, traced back from the best final state, so both ends cost 4.64. The
+       first pass starts at b = 12 and windows stay aligned to words.
+     - ``model/window_study.py`` (error counts at the first and last decided symbols for both splits)
+   * - S3
+     - The top's drop check sees only its own cells if the partitions carry no power, while the real grid also feeds
+       32 SRAMs at 3 mW and the logic of eight partitions.
+     - serious
+     - The top's sign-off counts each partition at the power of its own sign-off run, SRAMs included. The total must
+       be read in the top's report.
+     - top sign-off run, drop check (not run yet)
