@@ -38,11 +38,26 @@ set_input_delay {*}$core_side -min 0 $core_inputs
 set_output_delay {*}$core_side -max 471 $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
-# scan ports: 40% of the core period while scan is off
-set_input_delay {*}$core_side -max 471 [get_ports scan_in*]
-set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_side -max 471 [get_ports scan_out*]
-set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+# scan ports: 40% of the period of the chain's own clock while scan is off
+# Chain 17 holds the fabric flops, so its ports are timed against hclk.
+set fabric_scan_inputs [get_ports {scan_in[17]}]
+set fabric_scan_outputs [get_ports {scan_out[17]}]
+set core_scan_inputs {}
+foreach port [get_ports scan_in*] {
+    if {[get_name $port] ne "scan_in\[17\]" && [get_name $port] ne "scan_in[17]"} {
+        lappend core_scan_inputs $port
+    }
+}
+set core_scan_outputs {}
+foreach port [get_ports scan_out*] {
+    if {[get_name $port] ne "scan_out\[17\]" && [get_name $port] ne "scan_out[17]"} {
+        lappend core_scan_outputs $port
+    }
+}
+set_input_delay {*}$core_side -max 471 $core_scan_inputs
+set_input_delay {*}$core_side -min 0 $core_scan_inputs
+set_output_delay {*}$core_side -max 471 $core_scan_outputs
+set_output_delay {*}$core_side -min 0 $core_scan_outputs
 
 # AHB-Lite: half the fabric period
 set fabric_side [at_mean_arrival hclk]
@@ -52,6 +67,10 @@ set_input_delay {*}$fabric_side -max 2000 $fabric_inputs
 set_input_delay {*}$fabric_side -min 0 $fabric_inputs
 set_output_delay {*}$fabric_side -max 2000 $fabric_outputs
 set_output_delay {*}$fabric_side -min 0 $fabric_outputs
+set_input_delay {*}$fabric_side -max 1600 $fabric_scan_inputs
+set_input_delay {*}$fabric_side -min 0 $fabric_scan_inputs
+set_output_delay {*}$fabric_side -max 1600 $fabric_scan_outputs
+set_output_delay {*}$fabric_side -min 0 $fabric_scan_outputs
 
 # clock crossings
 # Every transfer between the two clocks goes through a two-flop synchronizer, with held data that is
