@@ -44,13 +44,13 @@ set fabric_scan_inputs [get_ports {scan_in[17]}]
 set fabric_scan_outputs [get_ports {scan_out[17]}]
 set core_scan_inputs {}
 foreach port [get_ports scan_in*] {
-    if {[get_name $port] ne "scan_in\[17\]" && [get_name $port] ne "scan_in[17]"} {
+    if {[get_name $port] ne {scan_in[17]}} {
         lappend core_scan_inputs $port
     }
 }
 set core_scan_outputs {}
 foreach port [get_ports scan_out*] {
-    if {[get_name $port] ne "scan_out\[17\]" && [get_name $port] ne "scan_out[17]"} {
+    if {[get_name $port] ne {scan_out[17]}} {
         lappend core_scan_outputs $port
     }
 }

@@ -39,18 +39,31 @@ set_input_delay {*}$core_side -min 0 $core_inputs
 set_output_delay {*}$core_side -max 4000 $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
-# scan ports: 40% of the shift clock
-# A chain carries either core or fabric flops, so each scan port is constrained against both clocks.
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_side -max 4000 $scan_inputs
-set_input_delay {*}$core_side -min 0 $scan_inputs
-set_output_delay {*}$core_side -max 4000 $scan_outputs
-set_output_delay {*}$core_side -min 0 $scan_outputs
-set_input_delay {*}$fabric_side -max 4000 -add_delay $scan_inputs
-set_input_delay {*}$fabric_side -min 0 -add_delay $scan_inputs
-set_output_delay {*}$fabric_side -max 4000 -add_delay $scan_outputs
-set_output_delay {*}$fabric_side -min 0 -add_delay $scan_outputs
+# scan ports: 40% of the shift clock of the chain's own domain
+# Chain 17 holds the west block's fabric flops and every other chain core flops, so each port is
+# timed against its own chain's clock only.
+set fabric_scan_inputs [get_ports {scan_in[17]}]
+set fabric_scan_outputs [get_ports {scan_out[17]}]
+set core_scan_inputs {}
+foreach port [get_ports scan_in*] {
+    if {[get_name $port] ne {scan_in[17]}} {
+        lappend core_scan_inputs $port
+    }
+}
+set core_scan_outputs {}
+foreach port [get_ports scan_out*] {
+    if {[get_name $port] ne {scan_out[17]}} {
+        lappend core_scan_outputs $port
+    }
+}
+set_input_delay {*}$core_side -max 4000 $core_scan_inputs
+set_input_delay {*}$core_side -min 0 $core_scan_inputs
+set_output_delay {*}$core_side -max 4000 $core_scan_outputs
+set_output_delay {*}$core_side -min 0 $core_scan_outputs
+set_input_delay {*}$fabric_side -max 4000 $fabric_scan_inputs
+set_input_delay {*}$fabric_side -min 0 $fabric_scan_inputs
+set_output_delay {*}$fabric_side -max 4000 $fabric_scan_outputs
+set_output_delay {*}$fabric_side -min 0 $fabric_scan_outputs
 
 # AHB-Lite: 40% of the shift clock
 set fabric_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
