@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 BUILD := build
 

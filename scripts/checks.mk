@@ -1,0 +1,104 @@
+# Own checks beside sign-off: scan shift through every chain, unknown values after reset, flat timing
+# $(SIM), $(PNR) and THREADS come from the tools include.
+
+CHECKS_DIR ?= build/checks
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Each level is checked on its routed netlist once the layout has written it, and on the
+# detail-placed netlist before that.
+level_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/5_detail_place.v)
+
+# scan shift
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SRAM_MODEL := sim/fakeram7_128x64.sv
+SCAN_CHECK = $(PYTHON) scripts/scan_shift.py --simulator "$(SIM)" --max-length 3500 --sync-pattern '*meta_q*' \
+  $(addprefix --model ,$(CELL_MODELS) $(SRAM_MODEL))
+
+.PHONY: scan-check scan-check-detector scan-check-bank
+scan-check: scan-check-detector scan-check-bank
+
+scan-check-detector: | $(call level_netlist,mlse_detector)
+	@mkdir -p $(CHECKS_DIR)
+	$(SCAN_CHECK) --top mlse_detector --netlist $(call level_netlist,mlse_detector) \
+	  --harness tb/scan/detector_shift_tb.sv --harness-top detector_shift_tb \
+	  --work $(CHECKS_DIR)/scan_mlse_detector | tee $(CHECKS_DIR)/scan_mlse_detector.txt
+
+scan-check-bank: | $(call level_netlist,mlse_bank) $(call level_netlist,mlse_detector)
+	@mkdir -p $(CHECKS_DIR)
+	$(SCAN_CHECK) --top mlse_bank --netlist $(call level_netlist,mlse_bank) \
+	  --partition $(call level_netlist,mlse_detector) \
+	  --harness tb/scan/bank_shift_tb.sv --harness-top bank_shift_tb \
+	  --work $(CHECKS_DIR)/scan_mlse_bank | tee $(CHECKS_DIR)/scan_mlse_bank.txt
+
+# four-state reset
+# The run passes only when the simulator exits cleanly and the testbench printed its verdict.
+RESET_CHECK_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mlse_bank.json"))["files"]))') \
+  $(SRAM_MODEL) sim/ICGx1_ASAP7_75t_R.sv
+RESET_CHECK_LOG = $(CHECKS_DIR)/reset_x.log
+
+.PHONY: reset-check
+reset-check:
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(SIM)" || { echo "reset check: SIM is not set"; exit 1; }
+	$(SIM) $(RESET_CHECK_FILES) tb/reset/reset_x_tb.sv --top reset_x_tb > $(RESET_CHECK_LOG) 2>&1 \
+	  || { grep "reset check\|rror" $(RESET_CHECK_LOG) | head -n 40; echo "reset check: failed, see $(RESET_CHECK_LOG)"; exit 1; }
+	@grep "^reset check: passed" $(RESET_CHECK_LOG) || { tail -n 20 $(RESET_CHECK_LOG); echo "reset check: no verdict"; exit 1; }
+
+# flat timing
+# Each level brings its extracted parasitics once routed. Before that, the placed level's
+# parasitics are estimated from placement, and the report says so. Layout results are
+# order-only prerequisites, so that a check never starts a layout run.
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_CORNERS := slow fast
+FLAT_MODES := func shift
+FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-$(corner)-$(mode)))
+level_routed = $(wildcard build/$(1)/final.v)
+level_spef = $(if $(call level_routed,$(1)),$(firstword $(wildcard build/$(1)/$(1)_$(2).spef) build/$(1)/final.spef),$(FLAT_DIR)/$(1)_estimated.spef)
+parasitics_kind = $(if $(call level_routed,$(1)),extracted,estimated)
+estimate_target = $(if $(call level_routed,$(1)),,flat-estimate-$(1))
+
+.PHONY: flat-estimate-mlse_detector flat-estimate-mlse_bank
+flat-estimate-mlse_detector flat-estimate-mlse_bank: flat-estimate-%: | build/%/5_detail_place.odb
+	@mkdir -p $(FLAT_DIR)
+	LEVEL_DB=build/$*/5_detail_place.odb SPEF_FILE=$(FLAT_DIR)/$*_estimated.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ADDITIONAL_LIBS="$(if $(filter mlse_bank,$*),$(wildcard build/mlse_detector/mlse_detector_slow.lib))" \
+	  $(PNR) scripts/estimate_parasitics.tcl > $(FLAT_DIR)/$*_estimate.log 2>&1 \
+	  || { tail -n 20 $(FLAT_DIR)/$*_estimate.log; rm -f $(FLAT_DIR)/$*_estimated.spef; exit 1; }
+
+# One session a corner and mode
+define flat_session
+.PHONY: flat-$(1)-$(2)
+flat-$(1)-$(2): $(call estimate_target,mlse_bank) $(call estimate_target,mlse_detector) \
+  | $(call level_netlist,mlse_bank) $(call level_netlist,mlse_detector)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/$(1)_$(2).txt
+	PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(1) FLAT_MODE=$(2) PARTITION_MODULE=mlse_detector PARTITION_COUNT=8 \
+	  TOP_NETLIST=$(call level_netlist,mlse_bank) PARTITION_NETLIST=$(call level_netlist,mlse_detector) \
+	  TOP_SPEF=$(call level_spef,mlse_bank,$(1)) PARTITION_SPEF=$(call level_spef,mlse_detector,$(1)) \
+	  PARASITICS="top $(call parasitics_kind,mlse_bank), partition $(call parasitics_kind,mlse_detector)" \
+	  PROPAGATED_CLOCKS=$(if $(call level_routed,mlse_bank),1,0) \
+	  SDC_FILE=constraints/mlse_bank_$(2).sdc FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).txt \
+	  $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
+	  || { grep "^$(1) $(2)\|rror" $(FLAT_DIR)/$(1)_$(2).log; echo "flat timing: $(1) $(2) failed"; exit 1; }
+	grep "^$(1) $(2)" $(FLAT_DIR)/$(1)_$(2).txt
+endef
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(corner),$(mode)))))
+
+# Every session runs even when an earlier one fails, so that the summary is complete.
+.PHONY: flat-timing
+flat-timing:
+	@status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(FLAT_SESSIONS) || status=$$?; \
+	grep -h " FAIL\| ps TNS" $(addprefix $(FLAT_DIR)/,$(addsuffix .txt,$(subst -,_,$(patsubst flat-%,%,$(FLAT_SESSIONS))))) 2>/dev/null || true; \
+	echo "flat timing: top $(call parasitics_kind,mlse_bank), partition $(call parasitics_kind,mlse_detector), status $$status"; \
+	exit $$status
+
+.PHONY: own-checks
+own-checks: scan-check reset-check flat-timing
+
+# Each check must fail on a spoiled copy of its input. The clean slow func session only
+# provides the crossing path to spoil, so its own verdict is not taken here.
+.PHONY: own-checks-selftest
+own-checks-selftest: | $(call level_netlist,mlse_bank) $(call level_netlist,mlse_detector)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-slow-func || true
+	$(PYTHON) scripts/checks_selftest.py --simulator "$(SIM)" --router "$(PNR)" --checks-dir $(CHECKS_DIR)

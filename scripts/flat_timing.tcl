@@ -1,0 +1,157 @@
+# Flat timing of the bank with every partition linked from its netlist, one corner and mode a session
+
+set platform $::env(PLATFORM_DIR)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set partition_module $::env(PARTITION_MODULE)
+set report_file $::env(FLAT_REPORT)
+file delete -force $report_file
+
+foreach name {PARASITICS PROPAGATED_CLOCKS PARTITION_COUNT} {
+  if {![info exists ::env($name)]} {
+    error "flat timing: $name is not set"
+  }
+}
+foreach input [list $::env(TOP_NETLIST) $::env(PARTITION_NETLIST) $::env(TOP_SPEF) $::env(PARTITION_SPEF) $::env(SDC_FILE)] {
+  if {![file isfile $input] || [file size $input] == 0} {
+    error "flat timing: missing input $input"
+  }
+}
+
+# Libraries of the corner
+set lib_corner [dict get {slow SS fast FF} $corner]
+set libs [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${lib_corner}_nldm_2\[12\]????.lib*]
+if {[llength $libs] != 15} {
+  error "flat timing: [llength $libs] cell libraries found for $lib_corner, 15 expected"
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+
+# Design, linked flat through the partition netlist
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design mlse_bank
+set partitions {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq $partition_module} {
+    lappend partitions [get_full_name $cell]
+  }
+}
+if {[llength $partitions] != $::env(PARTITION_COUNT)} {
+  error "flat timing: [llength $partitions] instances of $partition_module, $::env(PARTITION_COUNT) expected"
+}
+
+# Constraints
+# The top's own SDC times the flat design. The SRAM has a typical view only,
+# so it keeps the doubled derate of the partition constraints.
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+set messages [utl::teeStringEnd]
+if {[regexp -all -line {^\[(WARNING|ERROR)} $messages]} {
+  error "flat timing: warnings while reading $::env(SDC_FILE)"
+}
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+if {$::env(PROPAGATED_CLOCKS)} {
+  set_propagated_clock [all_clocks]
+}
+
+# Parasitics of each level
+# A SPEF from another version of the netlist names nets or pins that are not
+# there, which the reader only warns about, so any warning stops the session.
+utl::teeStringBegin
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path $partition $::env(PARTITION_SPEF)
+}
+set messages [utl::teeStringEnd]
+if {[regexp -all -line {^\[(WARNING|ERROR)} $messages]} {
+  error "flat timing: warnings while reading the SPEF files"
+}
+
+# Every net with a load must carry parasitics. Nets with no load, such as
+# unused inputs and dangling buffer outputs, and the constant nets of tie
+# cells have none in an estimated SPEF.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set missing {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set objects [get_pins -quiet $name]
+  if {![llength $objects]} {
+    set objects [get_ports -quiet $name]
+  }
+  if {![llength $objects]} {
+    error "flat timing: cannot read annotation line '$line'"
+  }
+  if {[llength [get_pins -quiet $name]]} {
+    if {[string match TIE* [get_property [get_cells -of_objects $objects] ref_name]]} continue
+  }
+  set net [get_nets -quiet -of_objects $objects]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  puts [join [lrange $missing 0 19] \n]
+  error "flat timing: [llength $missing] loaded nets without parasitics, such as [lindex $missing 0]"
+}
+
+# Slack overall and across partition pins
+set boundary {}
+foreach partition $partitions {
+  foreach pin [get_pins $partition/*] {
+    if {![regexp {/clk$} [get_full_name $pin]]} {
+      lappend boundary $pin
+    }
+  }
+}
+
+proc crossing {delay boundary} {
+  set worst ""
+  set total 0.0
+  set count 0
+  foreach path [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+    incr count
+  }
+  if {!$count} {
+    error "flat timing: no $delay path crosses a partition pin"
+  }
+  return [list $worst $total $count]
+}
+
+set report [open $report_file w]
+puts $report "$corner $mode parasitics: $::env(PARASITICS), clocks [expr {$::env(PROPAGATED_CLOCKS) ? {propagated} : {ideal}}]"
+set failed 0
+foreach {check delay} {setup max hold min} {
+  set worst [worst_slack -$delay]
+  set total [total_negative_slack -$delay]
+  lassign [crossing $delay $boundary] crossing_worst crossing_total crossing_count
+  set line [format "%s %s %s: all paths worst %.1f ps TNS %.1f ps, %d crossing endpoints worst %.1f ps TNS %.1f ps" \
+              $corner $mode $check $worst $total $crossing_count $crossing_worst $crossing_total]
+  if {$worst < 0 || $crossing_worst < 0} {
+    set failed 1
+    append line " FAIL"
+  }
+  puts $line
+  puts $report $line
+}
+
+close $report
+
+# Worst crossing paths in full, for the record
+report_checks -through $boundary -path_delay max -format full -fields {capacitance slew} -digits 1 >> $report_file
+report_checks -through $boundary -path_delay min -format full -fields {capacitance slew} -digits 1 >> $report_file
+if {$failed} {
+  error "flat timing: negative slack at $corner $mode"
+}
