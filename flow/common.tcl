@@ -14,6 +14,9 @@ if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
 }
 set_thread_count $::env(NUM_CORES)
 
+# A stage that repairs at several corners names them in timing_corners.
+# Each corner can take its own views of a hardened block
+# (ADDITIONAL_LIBS_CORNER), and the SRAM's typical view serves every corner.
 proc read_views {} {
   global platform lib_corner
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -23,27 +26,53 @@ proc read_views {} {
   foreach lef [concat [glob $platform/lef/fakeram7_128x64.lef] $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
   }
-  # The kit holds a later copy of one fast library beside the 2021 set, so
-  # only the 2021 and 2022 releases are read.
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${lib_corner}_nldm_2\[12\]????.lib*] {
-    read_liberty $lib
+  if {![info exists ::timing_corners]} {
+    set ::timing_corners [list $lib_corner]
   }
-  foreach lib [concat [glob $platform/lib/NLDM/fakeram7_128x64.lib] $::env(ADDITIONAL_LIBS)] {
-    read_liberty $lib
+  set corners $::timing_corners
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    # The kit holds a later copy of one fast library beside the 2021 set, so
+    # only the 2021 and 2022 releases are read.
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${corner}_nldm_2\[12\]????.lib*] {
+      read_liberty {*}$options $lib
+    }
+    set block_libs $::env(ADDITIONAL_LIBS)
+    if {[info exists ::env(ADDITIONAL_LIBS_$corner)]} {
+      set block_libs $::env(ADDITIONAL_LIBS_$corner)
+    }
+    foreach lib [concat [glob $platform/lib/NLDM/fakeram7_128x64.lib] $block_libs] {
+      read_liberty {*}$options $lib
+    }
   }
 }
 
 # Every SDC warning stops the run, because a name that matches nothing
-# silently drops its constraint.
+# silently drops its constraint. With slow and fast corners together, the
+# timer warns that a few XOR and XNOR cells have arcs of other conditions at
+# the fast corner (STA-1122). Each corner is timed alone at sign-off, so that
+# warning alone may stand.
 proc read_constraints {} {
   utl::teeStringBegin
   read_sdc $::env(SDC_FILE)
   set messages [utl::teeStringEnd]
   set problems [regexp -all -line {^\[(WARNING|ERROR)} $messages]
+  if {[llength $::timing_corners] > 1} {
+    incr problems -[regexp -all -line {^\[WARNING STA-1122\]} $messages]
+  }
   if {$problems} {
     error "constraints: $problems warnings while reading $::env(SDC_FILE)"
   }
   source $::platform/setRC.tcl
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
   check_constraints
 }
 
@@ -57,6 +86,7 @@ proc check_constraints {} {
   set faults {}
   foreach line [split $report \n] {
     if {[string trim $line] eq ""} continue
+    if {[llength $::timing_corners] > 1 && [string match {\[WARNING STA-1122\]*} $line]} continue
     if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> kind]} continue
     set name [string trim $line]
     if {$kind in {"input port missing set_input_delay" "input ports missing set_input_delay"}
@@ -147,14 +177,24 @@ proc check_supplies {} {
   }
 }
 
-proc report_slack {stage} {
-  estimate_parasitics -placement
+# Slack at the loaded corners, from placement, global routes or extraction
+proc report_slack {stage {parasitics -placement}} {
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics $parasitics
+  }
   set worst [format %.1f [worst_slack -max]]
   set wns [format %.1f [expr {min(0.0, $worst)}]]
   set tns [format %.1f [total_negative_slack -max]]
-  puts "slack after $stage at $::lib_corner: WNS $wns ps, TNS $tns ps, worst setup slack $worst ps"
+  set corners [join $::timing_corners " and "]
+  puts "slack after $stage at $corners: WNS $wns ps, TNS $tns ps, worst setup slack $worst ps"
   set report [open [file join $::results $stage.slack.txt] w]
-  puts $report "corner $::lib_corner\nworst_slack_ps $worst\nwns_ps $wns\ntns_ps $tns"
+  puts $report "corner $corners\nworst_slack_ps $worst\nwns_ps $wns\ntns_ps $tns"
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set hold [format %.1f [worst_slack -min]]
+    puts "slack after $stage at $corners: worst hold slack $hold ps"
+    puts $report "hold_worst_slack_ps $hold\nhold_wns_ps [format %.1f [expr {min(0.0, $hold)}]]"
+  }
   close $report
   report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay min -group_path_count 3 -format end
 }

@@ -9,3 +9,11 @@ place-2,2026-12-22,mlse_bank,detailed placement,-0.058,-0.106,,,,,338468c (edite
 place-3,2026-12-22,mlse_bank,detailed placement,-2.262,-3.128,,,,,fe441d4,table reset dropped; scan links across the die do not converge
 place-4,2026-12-22,mlse_bank,detailed placement,0.000,0.000,,,,,fa24cf0,chains walk column by column; worst slack +0.123 ns at SS
 place-4,2026-12-22,mlse_detector,detailed placement,0.000,0.000,,,,,fa24cf0,worst slack +0.098 ns at SS
+cts-1,2026-12-22,mlse_bank,clock tree (stopped),,,,,,,3722b6b (edited),placed partition views; balance aimed at each round's latest group and ratcheted; stopped after 12 rounds
+cts-2,2026-12-22,mlse_bank,clock tree,-0.118,-0.118,0.012,,,,3722b6b (edited),routed partition views (insertion 207 ps at SS); partition pins fed from the spine ends; top registers lifted to 745 ps
+cts-3,2026-12-22,mlse_bank,clock tree,-0.098,-0.098,0.010,,,95628,3722b6b (edited),partition pins fed one spine level up; port registers within 15.2/19.2/21.6 ps of the mean at SS/TT/FF; only failing path scan_in[17]
+route-1,2026-12-22,mlse_bank,global route (failed),,,,25589,,,3722b6b (edited),west block logic outside its region: 1962 nets cross its east edge over 1068 tracks
+route-2,2026-12-22,mlse_bank,GDS,-0.033,-0.033,0.014,2,0,95816,3722b6b (edited),trial floorplan with the west block grown over its logic (not committed); extracted SS and FF; only failing path scan_in[17]
+route-1,2026-12-22,mlse_detector,detailed route (failed),0.000,0.000,0.000,0,,,3722b6b (edited),DRT-0073: 520 SRAM pins 24 or 42 nm off their M4 tracks; SRAMs flipped and core grown to 432 rows
+route-2,2026-12-22,mlse_detector,GDS,0.000,0.000,0.000,0,0,4674,3722b6b (edited),signoff-1: setup +0.060 and hold +0.0095 ns; fails electrical (2 slow hold buffers; 5 unbuffered ports); clocks (94 ps SRAM leaf at TT); drc V1.S.3 x51; mutants
+route-3,2026-12-22,mlse_detector,GDS,0.000,0.000,0.000,0,0,4663,3722b6b (edited),signoff-2: setup +0.066 and hold +0.012 ns; drop 0.61%; 26 checks pass; only mutants (bench) fails

@@ -134,11 +134,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+# The M2 rail over each M1 rail gives the via stacks down to M1 a continuous
+# M2 end cap. Without it, signal vias beside the stacks break the V1
+# corner spacing rule.
 add_pdn_stripe -grid core -layer $rail_layer -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $cap_rail_layer -width $rail_width -followpins
 foreach layer $strap_layers width $strap_widths spacing $strap_spacings pitch $strap_pitches offset $strap_offsets {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-add_pdn_connect -grid core -layers [list $rail_layer [lindex $strap_layers 0]]
+add_pdn_connect -grid core -layers [list $rail_layer $cap_rail_layer]
+add_pdn_connect -grid core -layers [list $cap_rail_layer [lindex $strap_layers 0]]
 add_pdn_connect -grid core -layers $strap_layers
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
 add_pdn_connect -grid macros -layers $macro_supply_layers

@@ -12,7 +12,9 @@ set async_inputs {}
 # utilization target. Redo both when synthesis changes the cell area.
 set site asap7sc7p5t
 set core_width 96.822
-set core_height 116.37
+# 432 rows, so that the north SRAMs' pins land on M4 tracks (a multiple of
+# 48 nm) while the SRAMs stay flush with the core.
+set core_height 116.64
 set core_margin 1.08
 set utilization_target 54.0
 set utilization_tolerance 2.0
@@ -20,12 +22,13 @@ set utilization_tolerance 2.0
 # Macros
 # Sample RAMs go in the north corners and survivor RAMs in the south ones,
 # flush with the core. Pins sit on the macro's left edge, so the west copies
-# are mirrored to face the engines.
+# are turned to face the engines. Every copy is flipped upside down because
+# only then do its pins land on M4 tracks at the core's corners.
 set macro_places {
-  *sample_ram_0*   north_west MY
-  *sample_ram_1*   north_east R0
-  *survivor_ram_0* south_west MY
-  *survivor_ram_1* south_east R0
+  *sample_ram_0*   north_west R180
+  *sample_ram_1*   north_east MX
+  *survivor_ram_0* south_west R180
+  *survivor_ram_1* south_east MX
 }
 set macro_halo 0.54
 set hold_buffers_per_input 5
@@ -45,6 +48,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tap_distance_limit 30
 set rail_layer M1
+set cap_rail_layer M2
 set rail_width 0.018
 set strap_layers {M5 M6}
 set strap_widths {0.12 0.288}
@@ -73,3 +77,31 @@ set synchronizer_first_stage {}
 # Placement
 set place_density 0.62
 set place_seed 1
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed, because the
+# platform's own clock value is nearly three times its resistance.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set scan_enable_fanout_limit 64
+set port_buffer BUFx2_ASAP7_75t_L
+
+# Timing repair from the clock tree on, in ps
+set repair_corners {SS FF}
+set setup_margin 10
+# SRAM inputs ask for 50 ps of hold at every corner, so the extra margin
+# covers only the gap between estimates and extraction.
+set hold_margin 10
+
+# Global routing
+set routing_adjustment 0.25
+set antenna_diode {}
+
+# Detailed routing
+set route_iterations 64
+
+# Finish
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route_violation_limit 0

@@ -1,0 +1,162 @@
+# Clock tree, then setup and hold repair behind it
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+set timing_corners $repair_corners
+load_stage 5_detail_place.odb
+
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a tree of their own, clocked well
+# ahead of the registers that feed them. Their clock pins are taken off
+# before the tree is built and hung on the register tree after it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isClocked]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $macro_clocks] macro clock pins set aside"
+
+# Tree
+# A level may bring its own clock tree (the top's spine). The stock tree is
+# built otherwise, with gates kept as the wrapper instantiates them.
+set level_tree [file join $flow_dir $design clock_tree.tcl]
+if {[file exists $level_tree]} {
+  puts "clock tree: $level_tree"
+  source $level_tree
+} else {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -no_gate_clones
+}
+
+# Macro clock pins
+# Each SRAM gets a clock buffer of its own beside the nearest leaf driver of
+# the tree it came from, fed by that driver's input. The SRAM thus sees the
+# registers' latency, and the leaf nets keep their load and slew.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc source_net {net} {
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [$net getName]
+}
+
+# Nets of the tree that clock scan flops and stem from the given root net
+proc leaf_nets {root} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isClocked] && [[[$iterm getInst] getMaster] findMTerm SI] ne "NULL"} {
+        incr registers
+      }
+    }
+    if {$registers && [source_net $net] eq $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach item $macro_clocks {
+  lassign $item iterm root
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best ""
+  foreach net [leaf_nets $root] {
+    lassign [[driver_of $net] getAvgXY] - x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no register leaf of $root for [[$iterm getInst] getName]"
+  }
+  set leaf_driver [[driver_of $best] getInst]
+  set inputs [lmap pin [$leaf_driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  set name [string map {. _} [[$iterm getInst] getName]]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_$name]
+  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect [[lindex $inputs 0] getNet]
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  $iterm connect $net
+  puts "clock tree: [[$iterm getInst] getName] on its own [[$leaf_driver getMaster] getName] beside [$leaf_driver getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away"
+}
+global_connect
+
+# Every switching port gets a buffer of its own.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+# Hold buffers can be weak cells on long nets, so limits are repaired again.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+
+# The scan enable reaches every flop, so its tree is shown.
+set fanouts {}
+set pending [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  lappend fanouts $loads
+}
+puts "scan enable: [llength $fanouts] nets, largest fanout [tcl::mathfunc::max {*}$fanouts]"
+if {[tcl::mathfunc::max {*}$fanouts] > $scan_enable_fanout_limit} {
+  error "scan enable: a net drives over $scan_enable_fanout_limit pins"
+}
+
+check_placement -verbose
+check_macros
+check_supplies
+report_clock_skew
+report_slack 6_cts
+save_stage 6_cts
