@@ -18,6 +18,8 @@ PNR ?= laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # simulation: $(SIM) [options] FILE... --top TB [+plusarg...] compiles and runs at once
 SIM ?= poppy sim --threads $(THREADS)
+# the testbench carries no timescale of its own
+SIM_BENCH = $(SIM) --timescale 1ns/1ps
 
 # equivalence: $(EQUIV_RUN) TOP NETLIST STAGES_DIR WORK_DIR FILE... proves NETLIST equal to the RTL
 EQUIV ?= eqcheck
