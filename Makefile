@@ -136,3 +136,21 @@ $(BUILD)/sizing/n%/vt_mix.txt: $(DETECTOR_FILES) constraints/mlse_detector_func.
 	    $(patsubst rtl/mlse_pkg.sv,$(@D)/mlse_pkg.sv,$(DETECTOR_FILES)) > $(@D)/synth.log 2>&1 \
 	    || { tail -n 20 $(@D)/synth.log; exit 1; }
 	python3 scripts/check_vt_mix.py $(@D)/synth.v > $@
+
+# Every bench run in the four-state simulator, as well as in sign-off's two-state one
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("designs/mlse_bank.json"))["bench"]["plusargs"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mlse_bank.json"))["bench"]["files"]))')
+SIM_MODELS := sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: sim-bench
+sim-bench: $(foreach run,$(BENCH_RUNS),$(BUILD)/sim/$(run).log)
+
+$(BUILD)/sim/%.log: $(BANK_FILES) $(BENCH_FILES) $(SIM_MODELS) FORCE
+	mkdir -p $(@D)
+	$(SIM_BENCH) $(BANK_FILES) $(SIM_MODELS) $(BENCH_FILES) --top mlse_bank_tb +test=$* +period_ns=1.176 > $@.tmp 2>&1 \
+	  || { tail -n 20 $@.tmp; echo "simulator run $* failed"; exit 1; }
+	tail -n 1 $@.tmp | grep -qx "BENCH PASS" || { tail -n 20 $@.tmp; echo "simulator run $*: no BENCH PASS"; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: FORCE
+FORCE:

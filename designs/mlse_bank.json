@@ -60,16 +60,24 @@
       "tb/mlse_tb_subcarrier.sv",
       "tb/mlse_bank_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=capacity",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=reset_sweep",
+      "+test=disable",
+      "+test=target_change",
+      "+test=memory2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/mlse_model.py",

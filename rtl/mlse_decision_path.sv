@@ -260,15 +260,15 @@ module mlse_decision_path #(
 
   // assertions
   property ram_free_at_first_write;
-    @(posedge clk) disable iff (!rst_n) stage_valid[3] && stage_first[3] |-> !ram_read[stage_parity[3]];
+    @(posedge clk) disable iff (rst_n !== 1'b1) stage_valid[3] && stage_first[3] |-> !ram_read[stage_parity[3]];
   endproperty
 
   property ram_single_port;
-    @(posedge clk) disable iff (!rst_n) !(ram_write[0] && ram_read[0]) && !(ram_write[1] && ram_read[1]);
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(ram_write[0] && ram_read[0]) && !(ram_write[1] && ram_read[1]);
   endproperty
 
   property first_step_when_ready;
-    @(posedge clk) disable iff (!rst_n) step_valid && step_first |-> $past(pass_ready);
+    @(posedge clk) disable iff (rst_n !== 1'b1) step_valid && step_first |-> $past(pass_ready);
   endproperty
 
   assert property (ram_free_at_first_write)

@@ -77,11 +77,11 @@ module mlse_output_sequencer #(
 
   // assertions
   property bank_free_at_claim;
-    @(posedge clk) disable iff (!rst_n) claim |-> !claimed[claim_bank];
+    @(posedge clk) disable iff (rst_n !== 1'b1) claim |-> !claimed[claim_bank];
   endproperty
 
   property done_on_claimed_bank;
-    @(posedge clk) disable iff (!rst_n) done |-> claimed[done_bank] && !full[done_bank];
+    @(posedge clk) disable iff (rst_n !== 1'b1) done |-> claimed[done_bank] && !full[done_bank];
   endproperty
 
   assert property (bank_free_at_claim)

@@ -321,14 +321,14 @@ module mlse_sample_reader
     end
   end
 
-  prefetch_slot_empty: assert property (@(posedge clk) disable iff (!rst_n) step_read |-> !buffer_short)
+  prefetch_slot_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step_read |-> !buffer_short)
     else $error("engine prefetch slot empty at its step");
-  prefetch_slot_overwritten: assert property (@(posedge clk) disable iff (!rst_n) !buffer_overrun)
+  prefetch_slot_overwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !buffer_overrun)
     else $error("prefetch word overwrites a word still in use");
-  word_read_unwritten: assert property (@(posedge clk) disable iff (!rst_n)
+  word_read_unwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       read_enable |-> (read_age != 9'd0) && (read_age <= 9'd256))
     else $error("sample word read before it is written or after it is overwritten");
-  sequencer_behind: assert property (@(posedge clk) disable iff (!rst_n)
+  sequencer_behind: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       step_read_first |-> fetch_next_pass[0] && fetch_next_pass[1])
     else $error("fetch sequencer still on the previous pass at a pass start");
 `endif

@@ -135,7 +135,7 @@ module mlse_sample_writer
   end
 
 `ifndef SYNTHESIS
-  queue_capacity: assert property (@(posedge clk) disable iff (!rst_n) push |-> !remaining[1])
+  queue_capacity: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !remaining[1])
     else $error("sample write queue overrun");
 `endif
 

@@ -124,7 +124,7 @@ module mlse_traceback #(
 
   // assertions
   property restart_when_idle;
-    @(posedge clk) disable iff (!rst_n) start |-> !busy;
+    @(posedge clk) disable iff (rst_n !== 1'b1) start |-> !busy;
   endproperty
 
   assert property (restart_when_idle)
