@@ -38,53 +38,53 @@ First review
      - serious
      - Disable is a reset through the reset pipeline, every gate enable is ORed with its reset and the root gate
        closes only after the reset has arrived, ``dec_valid`` is masked ahead of the first collection flop.
-     - ``disable`` run; four-state reset simulation
+     - ``disable`` run; four-state reset check (``make reset-check``)
    * - R4
      - A write in the first cycle after ``hresetn`` rises is completed with OKAY while the slave is still in reset,
        and is lost.
      - serious
      - Address-phase flops have no reset, wait states while the register file leaves reset, ``hreadyout`` high in
        reset.
-     - ``resets`` run, AHB access in the first cycle after each reset
+     - ``reset_core``, ``reset_fabric`` and ``reset_both`` runs, AHB access in the first cycle after each reset
    * - R5
      - A fabric reset after an odd number of transfers flips the request toggle and the core takes reset values in
        mid-traffic.
      - serious
      - Each reset is synchronized into the other domain, both ends of each handshake are cleared by either, held
        data has no reset, full reload with enables last.
-     - ``resets`` run, each reset alone in each cycle of a transfer
+     - ``reset_sweep`` run, each reset alone and both at 24 offsets into a configuration transfer
    * - R6
      - An estimate taken just after a core reset is binned against reset thresholds.
      - serious
      - ``est_ready`` rises only after the reload is complete.
-     - ``resets`` run, estimate in the first cycle that ``est_ready`` is high
+     - ``reset_core`` run, estimate in the first cycle that ``est_ready`` is high
    * - R7
      - At N = 7 the plan's own storage is 6,448 flops, so 24,000 cells in 80 x 105 um cannot hold a partition.
      - serious
      - The first synthesis sets N and the partition's size (see the plan, Sizing).
-     - first synthesis count; ``scripts/check_floorplan.py`` in CI
+     - first synthesis count (runs syn-1 to syn-3); ``scripts/check_floorplan.py`` in CI
    * - R8
      - At N = 6 pass k + 1 starts while pass k is in its last steps, so one level table serves those steps with the
        new target.
      - minor
      - Current and next level tables, selected by a pass bit that travels with each step.
-     - ``target`` run, bit-exact over back-to-back passes with a target change
+     - ``target_change`` run, bit-exact over back-to-back passes with a target change
    * - R9
      - Decision registers are unknown at the first step of memory 2, and stay unknown in four-state simulation.
      - minor
      - Metrics and decisions are loaded with fixed values at each window start, and the first window starts in a
        written word.
-     - ``memory2`` run; four-state reset simulation
+     - ``memory2`` run; four-state reset check (``make reset-check``)
    * - R10
      - ``est_ready`` stays high in the first cycle of a core reset, so a transfer completes into a unit in reset.
      - minor
      - The ``est_ready`` flop takes its reset one stage ahead.
-     - ``resets`` run, estimate held valid across reset entry
+     - ``reset_core`` run, estimate held valid across reset entry
    * - R11
      - At N = 8 a partition has about 7,500 flops, so two chains exceed 3,500 flops.
      - minor
      - The chain count follows the flop count.
-     - ``scripts/check_floorplan.py`` (chain lengths)
+     - ``scripts/scan_shift.py`` (chain lengths traced from the netlists, and a flush of every chain)
 
 Second review
 -------------
@@ -105,7 +105,7 @@ Second review
      - serious
      - The target table lives in the target unit, outside the enable resets, and is refreshed round the broadcast
        pipeline. A partition drops samples and starts no pass until it has a target.
-     - ``disable`` run (target written while disabled, in effect after enable); ``resets`` run
+     - ``disable`` run (target written while disabled, in effect after enable); ``reset_core`` run
    * - S2
      - With 4 acquisition steps from equal metrics, a wrong path through the first decided symbol costs 3.36 against
        6.56 for a single error in mid-window (h1 = 0.8, alternating symbols), a loss of 2.9 dB. The 12 convergence
@@ -113,7 +113,7 @@ Second review
      - serious
      - 12 acquisition and 4 convergence steps, traced back from the best final state, so both ends cost 4.64. The
        first pass starts at b = 12 and windows stay aligned to words.
-     - ``model/window_study.py`` (error counts at the first and last decided symbols for both splits)
+     - ``python3 model/mlse_model.py`` (error counts at the first and last decided symbols for both splits)
    * - S3
      - The top's drop check sees only its own cells if the partitions carry no power, while the real grid also feeds
        32 SRAMs at 3 mW and the logic of eight partitions.

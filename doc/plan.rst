@@ -172,8 +172,10 @@ buffers from timing-driven placement               170
 total                                              6,069
 ================================================== =========
 
-6,069 / 0.54 = 11,240 um2, which gives a core of 96.822 x 116.37 um and, with a 1.08 um margin, a
-partition of 98.982 x 118.53 um. Placement measured 54.3% (run place-4).
+6,069 / 0.54 = 11,240 um2, which gives a core of 1,793 sites by 432 rows (96.822 x 116.64 um) and,
+with a 1.08 um margin, a partition of 98.982 x 118.8 um. The row count is even so that the SRAMs,
+turned to put their pins on the M4 tracks, stay flush with the corners. The partition's sign-off run
+measured 54.4% (run signoff-1).
 
 Outline
 ~~~~~~~
