@@ -100,16 +100,18 @@ bench:
 	signoff run signoff/mlse_detector.toml --only lock,design,bench --out $(BUILD)/signoff/bench_mlse_detector
 	signoff run signoff/mlse_bank.toml --only lock,design,bench --out $(BUILD)/signoff/bench_mlse_bank
 
+# From RTL freeze on, coverage runs with the mutants.
 mutants:
-	signoff run signoff/mlse_bank.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants_mlse_bank
+	signoff run signoff/mlse_bank.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants_mlse_bank
 
 # Own checks must fail on a bad input: each is run once on a spoiled copy.
 .PHONY: selftest
 selftest: place-detector
 	python3 scripts/selftest.py
 
-# Continuous integration: function, model, partition flow to placement with its
-# equivalence proof, and early sign-off at both levels.
+# Continuous integration: function, model, partition flow to routing with its
+# equivalence proof on the placed netlist, early sign-off at both levels, the four-state
+# runs, coverage and mutants.
 .PHONY: ci
 ci:
 	$(MAKE) model-check
@@ -120,6 +122,8 @@ ci:
 	$(MAKE) views-detector
 	$(MAKE) early-bank
 	$(MAKE) selftest
+	$(MAKE) sim-bench
+	$(MAKE) reset-check
 	$(MAKE) mutants
 
 # First-synthesis sizing: the partition at each allowed engine count, from a copy of the
