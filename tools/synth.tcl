@@ -1,15 +1,18 @@
-# Synthesis of one level: gatesyn tools/synth.tcl LEVEL OUT_DIR SDC [reset=PORT] [blackbox=MODULE] [lib=VIEW] FILE...
+# Synthesis of one level: gatesyn tools/synth.tcl LEVEL OUT_DIR SDC [reset=PORT] [blackbox=MODULE] [keep=MODULE] [lib=VIEW] FILE...
 
 lassign $argv level out_dir sdc
 set sources {}
 set box_options {}
 set resets {}
 set views {}
+set kept {}
 foreach word [lrange $argv 3 end] {
     if {[string match blackbox=* $word]} {
         lappend box_options -blackbox [string range $word 9 end]
     } elseif {[string match reset=* $word]} {
         lappend resets [string range $word 6 end]
+    } elseif {[string match keep=* $word]} {
+        lappend kept [string range $word 5 end]
     } elseif {[string match lib=* $word]} {
         lappend views [string range $word 4 end]
     } else {
@@ -45,6 +48,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 if {[llength $resets]} { set_reset_inputs $resets }
+
+# A reset synchronizer keeps its borders, so that its test-mode bypass stays a cell of its own and the
+# raw reset never reaches a flop's D logic outside the synchronizer.
+if {[llength $kept]} { set_keep_hierarchy -ports {*}$kept }
 
 read_rtl -top $level -include rtl -ignore_assertions {*}$box_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
