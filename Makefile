@@ -46,7 +46,7 @@ $(BUILD)/mlse_bank/synth.v: $(BANK_FILES) constraints/mlse_bank_func.sdc $(SYNTH
 	mkdir -p $(@D)
 	rm -f $@
 	$(SYNTH_RUN) mlse_bank $(@D) constraints/mlse_bank_func.sdc reset=rst_n reset=hresetn \
-	    blackbox=mlse_detector $(addprefix lib=,$(wildcard $(PARTITION_VIEW))) \
+	    blackbox=mlse_detector keep=mlse_reset_sync $(addprefix lib=,$(wildcard $(PARTITION_VIEW))) \
 	    $(BANK_FILES) 2>&1 | tee $(@D)/synth.log
 	python3 scripts/check_vt_mix.py $@ | tee $(@D)/vt_mix.txt
 

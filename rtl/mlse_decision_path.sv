@@ -258,17 +258,32 @@ module mlse_decision_path #(
 
   assign busy = (|stage_valid) | traceback_busy | output_busy;
 
+`ifndef SYNTHESIS
+  // The checks hold off until a reset has been seen, because a gate-level run of the top starts
+  // this partition from random or all-ones state with its reset released. A 16-bit key makes a
+  // random start that looks armed unlikely.
+  logic [15:0] checks_key;
+  logic        checks_off;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= mlse_pkg::CHECKS_KEY;
+    end
+  end
+
+  assign checks_off = (rst_n !== 1'b1) || (checks_key !== mlse_pkg::CHECKS_KEY);
+
   // assertions
   property ram_free_at_first_write;
-    @(posedge clk) disable iff (rst_n !== 1'b1) stage_valid[3] && stage_first[3] |-> !ram_read[stage_parity[3]];
+    @(posedge clk) disable iff (checks_off) stage_valid[3] && stage_first[3] |-> !ram_read[stage_parity[3]];
   endproperty
 
   property ram_single_port;
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(ram_write[0] && ram_read[0]) && !(ram_write[1] && ram_read[1]);
+    @(posedge clk) disable iff (checks_off) !(ram_write[0] && ram_read[0]) && !(ram_write[1] && ram_read[1]);
   endproperty
 
   property first_step_when_ready;
-    @(posedge clk) disable iff (rst_n !== 1'b1) step_valid && step_first |-> $past(pass_ready);
+    @(posedge clk) disable iff (checks_off) step_valid && step_first |-> $past(pass_ready);
   endproperty
 
   assert property (ram_free_at_first_write)
@@ -279,5 +294,6 @@ module mlse_decision_path #(
 
   assert property (first_step_when_ready)
     else $error("step_first without pass_ready");
+`endif
 
 endmodule

@@ -75,13 +75,28 @@ module mlse_output_sequencer #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks hold off until a reset has been seen, because a gate-level run of the top starts
+  // this partition from random or all-ones state with its reset released. A 16-bit key makes a
+  // random start that looks armed unlikely.
+  logic [15:0] checks_key;
+  logic        checks_off;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= mlse_pkg::CHECKS_KEY;
+    end
+  end
+
+  assign checks_off = (rst_n !== 1'b1) || (checks_key !== mlse_pkg::CHECKS_KEY);
+
   // assertions
   property bank_free_at_claim;
-    @(posedge clk) disable iff (rst_n !== 1'b1) claim |-> !claimed[claim_bank];
+    @(posedge clk) disable iff (checks_off) claim |-> !claimed[claim_bank];
   endproperty
 
   property done_on_claimed_bank;
-    @(posedge clk) disable iff (rst_n !== 1'b1) done |-> claimed[done_bank] && !full[done_bank];
+    @(posedge clk) disable iff (checks_off) done |-> claimed[done_bank] && !full[done_bank];
   endproperty
 
   assert property (bank_free_at_claim)
@@ -89,5 +104,6 @@ module mlse_output_sequencer #(
 
   assert property (done_on_claimed_bank)
     else $error("traceback finished on a bank it had not claimed");
+`endif
 
 endmodule

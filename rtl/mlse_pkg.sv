@@ -34,4 +34,7 @@ package mlse_pkg;
 
   localparam logic [7:0] VERSION = 8'd1;
 
+  // value that arms the simulation checks once a reset has been seen
+  localparam logic [15:0] CHECKS_KEY = 16'hC3A5;
+
 endpackage

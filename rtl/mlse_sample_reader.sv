@@ -279,6 +279,20 @@ module mlse_sample_reader
   assign fetch_ready = even_done_delay[2] && odd_on_time;
 
 `ifndef SYNTHESIS
+  // The checks hold off until a reset has been seen, because a gate-level run of the top starts
+  // this partition from random or all-ones state with its reset released. A 16-bit key makes a
+  // random start that looks armed unlikely.
+  logic [15:0] checks_key;
+  logic        checks_off;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= mlse_pkg::CHECKS_KEY;
+    end
+  end
+
+  assign checks_off = (rst_n !== 1'b1) || (checks_key !== mlse_pkg::CHECKS_KEY);
+
   // buffer occupancy, for the checks only
   logic [SLOTS-1:0] slot_full [ENGINES];
   logic [8:0]       read_word;
@@ -321,14 +335,14 @@ module mlse_sample_reader
     end
   end
 
-  prefetch_slot_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step_read |-> !buffer_short)
+  prefetch_slot_empty: assert property (@(posedge clk) disable iff (checks_off) step_read |-> !buffer_short)
     else $error("engine prefetch slot empty at its step");
-  prefetch_slot_overwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !buffer_overrun)
+  prefetch_slot_overwritten: assert property (@(posedge clk) disable iff (checks_off) !buffer_overrun)
     else $error("prefetch word overwrites a word still in use");
-  word_read_unwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  word_read_unwritten: assert property (@(posedge clk) disable iff (checks_off)
       read_enable |-> (read_age != 9'd0) && (read_age <= 9'd256))
     else $error("sample word read before it is written or after it is overwritten");
-  sequencer_behind: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  sequencer_behind: assert property (@(posedge clk) disable iff (checks_off)
       step_read_first |-> fetch_next_pass[0] && fetch_next_pass[1])
     else $error("fetch sequencer still on the previous pass at a pass start");
 `endif

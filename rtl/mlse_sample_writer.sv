@@ -135,7 +135,21 @@ module mlse_sample_writer
   end
 
 `ifndef SYNTHESIS
-  queue_capacity: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !remaining[1])
+  // The checks hold off until a reset has been seen, because a gate-level run of the top starts
+  // this partition from random or all-ones state with its reset released. A 16-bit key makes a
+  // random start that looks armed unlikely.
+  logic [15:0] checks_key;
+  logic        checks_off;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= mlse_pkg::CHECKS_KEY;
+    end
+  end
+
+  assign checks_off = (rst_n !== 1'b1) || (checks_key !== mlse_pkg::CHECKS_KEY);
+
+  queue_capacity: assert property (@(posedge clk) disable iff (checks_off) push |-> !remaining[1])
     else $error("sample write queue overrun");
 `endif
 

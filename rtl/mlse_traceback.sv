@@ -122,12 +122,28 @@ module mlse_traceback #(
 
   assign done = symbol_valid && symbol_position == '0;
 
+`ifndef SYNTHESIS
+  // The checks hold off until a reset has been seen, because a gate-level run of the top starts
+  // this partition from random or all-ones state with its reset released. A 16-bit key makes a
+  // random start that looks armed unlikely.
+  logic [15:0] checks_key;
+  logic        checks_off;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= mlse_pkg::CHECKS_KEY;
+    end
+  end
+
+  assign checks_off = (rst_n !== 1'b1) || (checks_key !== mlse_pkg::CHECKS_KEY);
+
   // assertions
   property restart_when_idle;
-    @(posedge clk) disable iff (rst_n !== 1'b1) start |-> !busy;
+    @(posedge clk) disable iff (checks_off) start |-> !busy;
   endproperty
 
   assert property (restart_when_idle)
     else $error("traceback started while the previous one is still running");
+`endif
 
 endmodule
