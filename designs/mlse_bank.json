@@ -75,7 +75,9 @@
       "+test=reset_sweep",
       "+test=disable",
       "+test=target_change",
-      "+test=memory2"
+      "+test=memory2",
+      "+test=stress",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

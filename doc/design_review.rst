@@ -31,14 +31,16 @@ First review
      - serious
      - Three-word prefetch per engine, windows aligned to words, first words of a pass fetched during the last 16
        steps of the previous one.
-     - ``model/ram_schedule.py`` for N = 6, 7, 8 at 6 samples a cycle; reader assertions
+     - ``model/ram_schedule.py`` for N = 6, 7, 8 at 6 samples a cycle; reader assertions; ``stress`` run (bursty
+       and slow arrival, streams cut off inside a pass)
    * - R3
      - A gated partition sees no clock during reset and powers up unknown. A disable while the output holds a beat
        repeats it every cycle in the collection stages.
      - serious
      - Disable is a reset through the reset pipeline, every gate enable is ORed with its reset and the root gate
        closes only after the reset has arrived, ``dec_valid`` is masked ahead of the first collection flop.
-     - ``disable`` run; four-state reset check (``make reset-check``)
+     - ``disable`` run; ``stress`` run (all subcarriers cut in mid-burst by one write, each output stops in its
+       own cycle); four-state reset check (``make reset-check``)
    * - R4
      - A write in the first cycle after ``hresetn`` rises is completed with OKAY while the slave is still in reset,
        and is lost.
