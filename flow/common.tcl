@@ -76,9 +76,20 @@ proc read_constraints {} {
   check_constraints
 }
 
+# An input port that drives nothing (bits of a bus that the logic ignores)
+# is reported as an unconstrained endpoint, which may stand.
+proc unloaded_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  expr {$net eq "NULL" || [llength [$net getITerms]] == 0}
+}
+
 # Raw asynchronous inputs that the SDC bounds by set_max_delay alone have no
 # arrival for the timer, so their own port and the first flops they reach are
-# the only findings of check_setup that may stand.
+# the only other findings of check_setup that may stand.
 proc check_constraints {} {
   global async_inputs
   with_output_to_variable report {check_setup -verbose}
@@ -91,6 +102,7 @@ proc check_constraints {} {
     set name [string trim $line]
     if {$kind in {"input port missing set_input_delay" "input ports missing set_input_delay"}
         && $name in $async_inputs} continue
+    if {$kind in {"unconstrained endpoint" "unconstrained endpoints"} && [unloaded_input $name]} continue
     if {$kind in {"unconstrained endpoint" "unconstrained endpoints"} && [llength $async_inputs]} {
       set starts [lmap pin [get_fanin -to [get_pins $name] -startpoints_only] {get_full_name $pin}]
       if {[llength $starts] && [llength [lmap start $starts {expr {$start in $async_inputs ? [continue] : $start}}]] == 0} continue
@@ -101,6 +113,74 @@ proc check_constraints {} {
     puts $report
     error "constraints: check_setup is not clean ([lindex $faults 0])"
   }
+}
+
+# Buffers that port buffering, the tree builder or repair put down in a
+# placement region are not members of its group, so legalizing pushes them
+# out of the fence, where they crowd its edge. A repeater outside every group
+# that lies in a region, or within group_reach microns of one (port buffers
+# start at their pin, and the tree builder legalizes its own buffers), joins
+# that region's group when more than half of the cells on its nets are members.
+proc join_groups {} {
+  set block [ord::get_db_block]
+  if {![llength [$block getGroups]]} {
+    return
+  }
+  set reach [expr {round($::group_reach * [$block getDbUnitsPerMicron])}]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set near {}
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] - $reach && $x < [$box xMax] + $reach
+            && $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+          lappend near {*}[lmap group [$region getGroups] {$group getName}]
+        }
+      }
+    }
+    if {![llength $near]} continue
+    set votes {}
+    set cells 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst} continue
+        incr cells
+        set group [$cell getGroup]
+        if {$group ne "NULL"} {
+          dict incr votes [$group getName]
+        }
+      }
+    }
+    dict for {name count} $votes {
+      if {$name in $near && 2 * $count > $cells} {
+        [$block findGroup $name] addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "regions: $joined repeaters joined the group of their cells"
+}
+
+# Ports held constant by case analysis (the scan enable) leave their nets
+# without slew for the timer, so repair would pass over them, while sign-off
+# judges their slew all the same. A level that names them in case_ports has
+# its limits repaired with those ports free, and its constraints read again.
+proc repair_limits {} {
+  if {![info exists ::case_ports]} {
+    repair_design
+    return
+  }
+  foreach port $::case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  read_constraints
 }
 
 proc load_stage {database} {

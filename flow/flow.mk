@@ -10,14 +10,19 @@ NETLIST_mlse_bank ?= build/mlse_bank/synth.v
 SDC_mlse_detector ?= constraints/mlse_detector_func.sdc
 SDC_mlse_bank ?= constraints/mlse_bank_func.sdc
 
-# The top sees the partition through its abstract and slow timing view.
+# The top sees the partition through its abstract and one timing view a corner.
+# Placement times the slow corner alone, repair from the clock tree on adds the
+# fast one, and the clock report reads each corner on its own.
 PARTITION_DIR ?= $(LAYOUT_ROOT)/mlse_detector
-# From the clock tree on, repair also loads the fast corner, which takes the fast view.
 VIEWS_mlse_bank = $(PARTITION_DIR)/mlse_detector.lef $(PARTITION_DIR)/mlse_detector_slow.lib \
-  $(PARTITION_DIR)/mlse_detector_fast.lib
+  $(PARTITION_DIR)/mlse_detector_typical.lib $(PARTITION_DIR)/mlse_detector_fast.lib
 LEFS_mlse_bank = $(PARTITION_DIR)/mlse_detector.lef
 LIBS_mlse_bank = $(PARTITION_DIR)/mlse_detector_slow.lib
+LIBS_mlse_bank_SS = $(PARTITION_DIR)/mlse_detector_slow.lib
+LIBS_mlse_bank_TT = $(PARTITION_DIR)/mlse_detector_typical.lib
 LIBS_mlse_bank_FF = $(PARTITION_DIR)/mlse_detector_fast.lib
+# The top's GDS takes the partition's own layout.
+GDS_mlse_bank = $(PARTITION_DIR)/final.gds
 
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -75,9 +80,9 @@ $(LAYOUT_ROOT)/%/final.odb $(LAYOUT_ROOT)/%/final.def $(LAYOUT_ROOT)/%/final.v &
 
 # GDS: the routed DEF streamed with the kit's cell layouts, cells kept as instances
 GDS_FILES = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-$(LAYOUT_ROOT)/%/final.gds: $(LAYOUT_ROOT)/%/final.def flow/stream_gds.py
+$(LAYOUT_ROOT)/%/final.gds: $(LAYOUT_ROOT)/%/final.def flow/stream_gds.py $$(GDS_$$*)
 	klayout -zz -r flow/stream_gds.py -rd def=$< -rd out=$@.tmp -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(KIT_LEFS) $(LEFS_$*)" -rd gds="$(GDS_FILES)" > $(@D)/stream_gds.log 2>&1 \
+	  -rd lefs="$(KIT_LEFS) $(LEFS_$*)" -rd gds="$(GDS_FILES) $(GDS_$*)" > $(@D)/stream_gds.log 2>&1 \
 	  || { tail -n 20 $(@D)/stream_gds.log; exit 1; }
 	mv $@.tmp $@
 	tail -n 1 $(@D)/stream_gds.log
@@ -101,6 +106,13 @@ $(PARTITION_DIR)/mlse_detector_typical.lib $(PARTITION_DIR)/mlse_detector_typica
 $(PARTITION_DIR)/mlse_detector_fast.lib $(PARTITION_DIR)/mlse_detector_fast.spef &: $(PARTITION_VIEW_INPUTS)
 	$(call run_stage,mlse_detector,views_fast,flow/views.tcl,LIB_CORNER=FF VIEW_NAME=fast)
 
+# Clock arrivals of the routed top, one corner a session
+BANK_CLOCK_REPORTS = $(foreach corner,SS TT FF,$(LAYOUT_ROOT)/mlse_bank/clock_final_$(corner).txt)
+$(LAYOUT_ROOT)/mlse_bank/clock_final_%.txt: $(LAYOUT_ROOT)/mlse_bank/final.odb flow/mlse_bank/clock_report.tcl \
+  flow/mlse_bank/clock_views.tcl
+	$(call run_stage,mlse_bank,clock_report_$*,flow/mlse_bank/clock_report.tcl,LIB_CORNER=$* CLOCK_REPORT_DB=final.odb)
+	@grep -h "^clock \|^port registers" $@
+
 # Pictures of the placed levels, drawn by OpenROAD without a display
 doc/images/%_placed.png: $(LAYOUT_ROOT)/%/floorplan_check.txt flow/picture.tcl
 	mkdir -p $(@D)
@@ -122,12 +134,17 @@ doc/images/%_routed.png: $(LAYOUT_ROOT)/%/final.def flow/picture.tcl
 IMAGE_RESOLUTION_mlse_detector ?= 0.12
 IMAGE_RESOLUTION_mlse_bank ?= 0.5
 
-.PHONY: place-detector route-detector views-detector final-detector place-bank images layout
+.PHONY: place-detector route-detector views-detector final-detector place-bank route-bank final-bank \
+  clock-report-bank images layout
 place-detector: $(PARTITION_DIR)/floorplan_check.txt
 route-detector: $(PARTITION_DIR)/final.odb
 views-detector: $(PARTITION_DIR)/mlse_detector.lef $(PARTITION_DIR)/mlse_detector_slow.lib \
   $(PARTITION_DIR)/mlse_detector_typical.lib $(PARTITION_DIR)/mlse_detector_fast.lib
 final-detector: $(PARTITION_DIR)/final.gds views-detector
 place-bank: $(LAYOUT_ROOT)/mlse_bank/floorplan_check.txt
-images: doc/images/mlse_detector_placed.png doc/images/mlse_bank_placed.png doc/images/mlse_detector_routed.png
+route-bank: place-bank $(LAYOUT_ROOT)/mlse_bank/final.odb
+clock-report-bank: $(BANK_CLOCK_REPORTS)
+final-bank: route-bank $(LAYOUT_ROOT)/mlse_bank/final.gds clock-report-bank
+images: doc/images/mlse_detector_placed.png doc/images/mlse_bank_placed.png doc/images/mlse_detector_routed.png \
+  doc/images/mlse_bank_routed.png
 layout: views-detector place-bank

@@ -12,10 +12,11 @@ report_slack 7_global_route_start -global_routing
 
 # Repair
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_limits
+join_groups
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -428,7 +428,20 @@ if {![dict size $through]} {
     set own [lmap inst [expr {[dict exists $columns $name] ? [dict get $columns $name] : {}}] {
       expr {$inst in $used ? [continue] : $inst}
     }]
-    set bands [split_by_x $own [llength $chains]]
+    # Each band takes its share of both strips. Split as one, a band could
+    # hold south strip flops alone and leave its chain to climb back
+    # across the row and a column in one hop.
+    set north_own {}
+    set south_own {}
+    foreach inst $own {
+      if {[lindex [$inst getLocation] 1] >= $north_edge} {
+        lappend north_own $inst
+      } else {
+        lappend south_own $inst
+      }
+    }
+    set parts [llength $chains]
+    set bands [lmap north [split_by_x $north_own $parts] south [split_by_x $south_own $parts] {concat $north $south}]
     foreach chain $chains band $bands {
       lassign $chain scan_out driver
       set head [lrange $spare 0 [expr {$west_head_flops - 1}]]

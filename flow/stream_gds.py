@@ -61,6 +61,8 @@ if missing:
     fail(f"{len(missing)} cells have no layout, such as {sorted(missing)[:5]}")
 
 save = pya.SaveLayoutOptions()
+# no time stamps, so that a rebuilt layout streams to the same bytes
+save.gds2_write_timestamps = False
 save.format = "GDS2"
 layout.write(out, save)
 instances = sum(1 for _ in top.each_inst())

@@ -17,3 +17,10 @@ route-2,2026-12-22,mlse_bank,GDS,-0.033,-0.033,0.014,2,0,95816,3722b6b (edited),
 route-1,2026-12-22,mlse_detector,detailed route (failed),0.000,0.000,0.000,0,,,3722b6b (edited),DRT-0073: 520 SRAM pins 24 or 42 nm off their M4 tracks; SRAMs flipped and core grown to 432 rows
 route-2,2026-12-22,mlse_detector,GDS,0.000,0.000,0.000,0,0,4674,3722b6b (edited),signoff-1: setup +0.060 and hold +0.0095 ns; fails electrical (2 slow hold buffers; 5 unbuffered ports); clocks (94 ps SRAM leaf at TT); drc V1.S.3 x51; mutants
 route-3,2026-12-22,mlse_detector,GDS,0.000,0.000,0.000,0,0,4663,3722b6b (edited),signoff-2: setup +0.066 and hold +0.012 ns; drop 0.61%; 26 checks pass; only mutants (bench) fails
+place-5,2026-12-23,mlse_bank,detailed placement,0.000,0.000,,,,,288aa7d (edited),new synthesis; chains 3 and 11 hopped 184 and 262 um; bands split by strip; longest hop 177 um
+route-3,2026-12-23,mlse_bank,GDS,0.000,0.000,0.005,416,0,95835,288aa7d (edited),committed flow with the west block grown; 582 tracks at first; port and clock buffers pushed out of the west block's fence
+route-4,2026-12-23,mlse_bank,GDS,0.000,0.000,0.010,2,0,,288aa7d (edited),every repeater joins its cells' group; the join ran along the clock spine into far stage groups (north groups 882 to 898 ps); rejected
+route-5,2026-12-23,mlse_bank,GDS,0.000,0.000,0.015,1,0,95835,288aa7d (edited),repeaters join a group only in its region; signoff-1: scan enable slew 336 ps and hclk slew 65.7 ps at TT
+route-6,2026-12-23,mlse_bank,GDS,0.000,0.000,0.012,1,0,95840,288aa7d (edited),case ports repaired free; west block clock buffers at their loads' centre; port registers within 17.7 ps of the mean
+route-4,2026-12-23,mlse_detector,GDS,0.000,0.000,0.000,0,0,4663,288aa7d (edited),rerun after the generic stage edits; final.def/.v/.lef/.lib unchanged
+route-7,2026-12-23,mlse_bank,GDS,0.000,0.000,0.013,2,0,95848,288aa7d (edited),M7 straps at 5.4 um for the partitions' drop at 33.56 mW each; signoff-3

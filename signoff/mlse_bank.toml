@@ -29,10 +29,25 @@ name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "mlse_detector/scan_in[0]" = 0, "mlse_detector/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement"
+reason = "scan flops are swapped in and the chains stitched after placement, so each partition's scan inputs are fed by the top flop before it on its chain, which the partition ignores while scan_en is 0"
+
+# Each copy of the partition draws what the partition's own whole run gives for the workload
+# (33.56 mW, its four SRAMs included), because its timing view carries no power.
+[power]
+macro_mw.mlse_detector = 33.56
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[14]", "hwdata[15]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "only word accesses write, and no register field uses these write data bits; htrans[0] only tells sequential from non-sequential transfers"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[17]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[25]", "hrdata[28]", "hrdata[29]", "hresp"]
+reason = "these read data bits are 0 in every register, the ID register included, and hresp is always OKAY"
 
 [[crossing]]
 scheme = "reset"

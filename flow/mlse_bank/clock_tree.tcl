@@ -34,7 +34,8 @@ proc centre_of {box} {
 proc clock_buffer {name cell x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set output [odb::dbNet_create $block $name]
+  # A net may not share its name with a cell, or netlist readers refuse it.
+  set output [odb::dbNet_create $block ${name}_wire]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -236,6 +237,34 @@ foreach group [lsort [dict keys $groups]] {
 set leaf_names [lmap net [dict values $leaf_nets] {$net getName}]
 clock_tree_synthesis -clk_nets [concat $leaf_names [list $fabric_clock]] -buf_list $tree_cells \
   -root_buf $leaf_cell -max_skew $leaf_skew
+join_groups
+
+# West block trees
+# The tree builder legalizes its buffers as it goes, and the west block's
+# fence keeps them out, so the fabric clock's buffers landed at the fence's
+# north-east corner and drove registers up to 90 um away (172 ps of slew).
+# Once they have joined the block, each goes to the centre of its loads,
+# leaves first, and legalizing then finds it a place there.
+set west_group [$block findGroup west_block]
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst [$west_group getInsts] {
+    if {[$inst getName] in $spine_cells || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  }
+}
+detailed_placement
 
 # Balance corner
 # Groups are balanced at the first corner that the stage loads.
@@ -293,11 +322,12 @@ for {set round 0} {$round <= $balance_limit} {incr round} {
     for {set cell 0} {$cell < $cells} {incr cell} {
       set name clock_delay_${group}_${round}_$cell
       set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $driver/A] \
-        -buffer_name $name -net_name $name -location [list [microns $x] [microns $y]]]
+        -buffer_name $name -net_name ${name}_wire -location [list [microns $x] [microns $y]]]
       lappend spine_cells [get_full_name $buffer]
       incr delay_cells
     }
   }
+  join_groups
   detailed_placement
 }
 if {[llength $early]} {

@@ -74,7 +74,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "west block: $members cells held to its region"
+
+# Unnamed cells join the block while more of the cells on their nets are
+# members than named cells outside it. Without this, placement spread some
+# 1,500 of them beside partition 0 and the block's east edge overflowed.
+set joined 0
+set added 1
+while {$added} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {![string match $unnamed_cells [$inst getName]]} continue
+    set inside 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst} continue
+        if {[$cell getGroup] ne "NULL" && [[$cell getGroup] getName] eq "west_block"} {
+          incr inside
+        } elseif {![string match $unnamed_cells [$cell getName]]} {
+          incr outside
+        }
+      }
+    }
+    if {$inside > $outside} {
+      $west_group addInst $inst
+      incr added
+    }
+  }
+  incr joined $added
+}
+puts "west block: $members named and $joined unnamed cells held to its region"
 
 # Far collection stages
 # The last collection stage of partition P sits halfway from the partition's
@@ -158,10 +191,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer $rail_layer -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $cap_rail_layer -width $rail_width -followpins
 foreach layer $strap_layers width $strap_widths spacing $strap_spacings pitch $strap_pitches offset $strap_offsets {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-add_pdn_connect -grid core -layers [list $rail_layer [lindex $strap_layers 0]]
+add_pdn_connect -grid core -layers [list $rail_layer $cap_rail_layer]
+add_pdn_connect -grid core -layers [list $cap_rail_layer [lindex $strap_layers 0]]
 add_pdn_connect -grid core -layers [lrange $strap_layers 0 1]
 add_pdn_connect -grid core -layers [lrange $strap_layers 1 2] -cut_pitch $upper_cut_pitch
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list [$master getName]] -halo $macro_halo

@@ -33,6 +33,14 @@ set partition_count 8
 set partition_step 0.432
 set macro_halo 1.08
 set west_block_cells {u_register_file* u_config_crossing* u_status_crossing* u_target_unit* u_core_control* u_*reset_sync*}
+# Flat synthesis leaves most of the block's logic with names of its own, so
+# such a cell joins the block when more of the cells on its nets are members
+# than named cells outside it.
+set unnamed_cells {_*}
+# Repeaters that later stages add this close to a region may join its group.
+# The tree builder left the fabric clock's leaf buffers up to 5 um outside
+# the west block, and port buffers start at their pin.
+set group_reach 8.0
 set far_stage_pattern u_collect_%d.u_far_stage*
 set far_stage_box {8.0 8.0}
 set far_stage_tolerance 6.0
@@ -53,11 +61,15 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tap_distance_limit 30
 set rail_layer M1
+set cap_rail_layer M2
 set rail_width 0.018
 set strap_layers {M5 M6 M7}
 set strap_widths {0.12 0.288 0.544}
 set strap_spacings {0.072 0.096 0.128}
-set strap_pitches {5.4 5.4 10.8}
+# With M7 straps at 10.8 um the partitions' M6 pins dropped 1.15% between
+# their vias up to M7, each partition drawing its own run's 33.6 mW, over
+# the top's 1.0% share.
+set strap_pitches {5.4 5.4 5.4}
 set strap_offsets {0.3 0.513 2.0}
 set supply_pin_layer M7
 set partition_supply_layers {M6 M7}
@@ -91,3 +103,28 @@ set west_tail_flops 1
 # Placement
 set place_density 0.6
 set place_seed 1
+
+# Clock tree
+# Clock wires are estimated on M5, where the spine and the trees are routed,
+# because the platform's own clock value is nearly three times its resistance.
+set clock_wire_layer M5
+set scan_enable_fanout_limit 64
+# Their nets are repaired for slew and load with the case analysis lifted.
+set case_ports {scan_en test_mode}
+set port_buffer BUFx2_ASAP7_75t_L
+
+# Timing repair from the clock tree on, in ps
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 10
+
+# Global routing
+set routing_adjustment 0.25
+set antenna_diode {}
+
+# Detailed routing
+set route_iterations 64
+
+# Finish
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route_violation_limit 0
