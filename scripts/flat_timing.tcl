@@ -46,6 +46,10 @@ if {[llength $partitions] != $::env(PARTITION_COUNT)} {
 # Constraints
 # The top's own SDC times the flat design. The SRAM has a typical view only,
 # so it keeps the doubled derate of the partition constraints.
+# With the trees built, port delays count from the mean clock arrival at the port registers.
+if {$::env(PROPAGATED_CLOCKS)} {
+  set ::clock_tree_built 1
+}
 utl::teeStringBegin
 read_sdc $::env(SDC_FILE)
 set messages [utl::teeStringEnd]

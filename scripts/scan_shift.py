@@ -361,7 +361,8 @@ def clock_root(module, net):
 
 def flop_clock(top, name, partition, cache):
     """Clock port of a flop, seen at the top; a partition flop's clock is followed out through its instance pin."""
-    if "/" not in name:
+    # A flattened module of the top also gives its flops a '/' in their names.
+    if name in top.cells:
         return clock_root(top, top.cells[name][1]["CLK"][0])
     instance, flop = name.split("/", 1)
     net = partition.cells[flop][1]["CLK"][0]
