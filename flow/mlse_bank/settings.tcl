@@ -93,8 +93,9 @@ set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 set chain_length_limit 3500
 # No scan hop may be longer than this, in microns, because the shift path is
 # timed at the mission clock too. The longest hops needed are a crossing of
-# the partition row (about 130 um) plus half a partition width.
-set scan_hop_limit 180.0
+# the partition row (about 130 um) plus half a partition width, and placement
+# moves the flops at either end by a few microns from run to run.
+set scan_hop_limit 200.0
 set synchronizer_first_stage {*meta_q*}
 set west_chains {clk hclk}
 set west_head_flops 1
