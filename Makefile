@@ -77,15 +77,20 @@ early-detector: $(EARLY_DETECTOR)
 early-bank: $(EARLY_BANK)
 	signoff run signoff/mlse_bank.toml --early $(EARLY_BANK) --out $(BUILD)/signoff/early_mlse_bank
 
-signoff-detector:
+signoff-detector: final-detector
 	signoff run signoff/mlse_detector.toml -j $(THREADS) --out $(BUILD)/signoff/mlse_detector
 
 # The top's level check needs the partition's whole run first.
-signoff-bank:
+signoff-bank: final-bank
 	signoff run signoff/mlse_bank.toml -j $(THREADS) --out $(BUILD)/signoff/mlse_bank
 
-signoff: signoff-detector
+# Every level from a clean checkout, one whole run at a time, then the own checks
+signoff:
+	$(MAKE) signoff-detector
 	$(MAKE) signoff-bank
+	$(MAKE) own-checks
+	$(MAKE) own-checks-selftest
+	$(MAKE) selftest
 
 # model and test cases
 .PHONY: model-check

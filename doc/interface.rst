@@ -107,8 +107,8 @@ A subcarrier starts only once its entry is valid. An enabled subcarrier that has
 samples and sends no decisions. A target written while the subcarrier is disabled is kept and is in effect when it is
 enabled. A detector runs in passes of N windows (N is the engine count in ``ID``). Each pass uses the newest
 target that reached the partition before the pass started, so a new target takes effect at a pass boundary and never
-within a pass. A new target reaches its partition at most 16 core cycles after it is written into the table,
-when no other entry changes meanwhile.
+within a pass. A changed entry is sent ahead of the round-robin refresh and travels one pipeline stage per
+partition along the row.
 
 Detection
 ---------

@@ -182,7 +182,7 @@ Outline
 
 Eight partitions at a pitch of 109.296 um leave channels of 10.314 um, within the 12 um limit. With a
 west block of 30 um, an east gap of 4 um, a north strip of 10 um, a south strip of 12 um and the core
-margins, the die is 900.288 x 143.1 um (128,831 um2), an aspect of 6.3:1. The offsets are kept on a
+margins, the die is 900.288 x 143.37 um (129,074 um2), an aspect of 6.28:1. The offsets are kept on a
 0.432 um step, a common multiple of the site width and the M5 track pitch, so the partitions' pins
 land on the top's tracks.
 
@@ -233,6 +233,26 @@ FEC decisions                       south       output 40% (470 ps)    far colle
 AHB-Lite                            west        50% of 4 ns in and out register file beside the pins
 scan                                west        40% of 10 ns           shift paths only
 =================================== =========== ====================== ============================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0c858b6. The partition's whole sign-off run passes every check on that
+RTL (the partition's run signoff-3), with 99.5% of lines and branches covered and 26 of 30 mutants caught, and the
+top's bench reaches the coverage bar as well. The outline is frozen with it:
+
+============================ ====================================
+Item                         Value
+============================ ====================================
+partition                    98.982 x 118.8 um (11,759 um2), 54.4% utilized
+channels                     10.314 um
+die width                    900.288 um
+die height                   143.37 um
+die area                     129,074 um2
+aspect                       6.28:1
+============================ ====================================
+
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ECO provisions
 --------------

@@ -24,3 +24,4 @@ route-5,2026-12-23,mlse_bank,GDS,0.000,0.000,0.015,1,0,95835,288aa7d (edited),re
 route-6,2026-12-23,mlse_bank,GDS,0.000,0.000,0.012,1,0,95840,288aa7d (edited),case ports repaired free; west block clock buffers at their loads' centre; port registers within 17.7 ps of the mean
 route-4,2026-12-23,mlse_detector,GDS,0.000,0.000,0.000,0,0,4663,288aa7d (edited),rerun after the generic stage edits; final.def/.v/.lef/.lib unchanged
 route-7,2026-12-23,mlse_bank,GDS,0.000,0.000,0.013,2,0,95848,288aa7d (edited),M7 straps at 5.4 um; signoff-3: 25 checks pass (drop 0.60%; drc 0); gatesim and crossings fail on RTL and synthesis; levels open; record has no rows yet
+signoff-3,2026-12-23,mlse_detector,sign-off,0.066,0.000,0.012,0,0,4663,56fde97,SIGNOFF PASS: 27 checks; mutants 26/30 and 17/20; drop 0.61%
