@@ -120,6 +120,7 @@ Second review
      - The top's drop check sees only its own cells if the partitions carry no power, while the real grid also feeds
        32 SRAMs at 3 mW and the logic of eight partitions.
      - serious
-     - The top's sign-off counts each partition at the power of its own sign-off run, SRAMs included. The total must
-       be read in the top's report.
-     - top sign-off run, drop check (not run yet)
+     - The top's sign-off counts each partition at the power of its own whole run (33.56 mW, SRAMs included). The
+       first top run counted the partitions at 0 W (5.44 mW for the whole die), because a timing view carries no
+       power; with the setting the drop analysis reads 274 mW and 0.60%.
+     - top sign-off runs signoff-1 and signoff-3, drop check
