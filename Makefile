@@ -8,6 +8,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
+-include flow/eco.mk
+-include flow/handoff.mk
 
 BUILD := build
 

@@ -17,6 +17,16 @@ sdc = ["constraints/mlse_detector_shift.sdc"]
 # Every partition port is registered inside and at the neighbouring top stage, so each side takes half the period.
 [[timing.port]]
 name = ["*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# In scan shift the same split holds against the 10 ns shift clock.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_L"
