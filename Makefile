@@ -79,12 +79,15 @@ early-detector: $(EARLY_DETECTOR)
 early-bank: $(EARLY_BANK)
 	signoff run signoff/mlse_bank.toml --early $(EARLY_BANK) --out $(BUILD)/signoff/early_mlse_bank
 
+# SIGNOFF_FLAGS=--record writes a whole run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-detector: final-detector
-	signoff run signoff/mlse_detector.toml -j $(THREADS) --out $(BUILD)/signoff/mlse_detector
+	signoff run signoff/mlse_detector.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mlse_detector
 
 # The top's level check needs the partition's whole run first.
 signoff-bank: final-bank
-	signoff run signoff/mlse_bank.toml -j $(THREADS) --out $(BUILD)/signoff/mlse_bank
+	signoff run signoff/mlse_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mlse_bank
 
 # Every level from a clean checkout, one whole run at a time, then the own checks
 signoff:
