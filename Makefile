@@ -93,9 +93,16 @@ signoff-bank: final-bank
 signoff:
 	$(MAKE) signoff-detector
 	$(MAKE) signoff-bank
+	$(MAKE) cell-count
 	$(MAKE) own-checks
 	$(MAKE) own-checks-selftest
 	$(MAKE) selftest
+
+# Placed standard cells without fillers and taps, for the size row of the README
+.PHONY: cell-count
+cell-count:
+	python3 scripts/count_cells.py --partition $(BUILD)/mlse_detector/final.def --top $(BUILD)/mlse_bank/final.def \
+	  | tee $(BUILD)/cell_count.txt
 
 # model and test cases
 .PHONY: model-check
