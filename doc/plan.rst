@@ -216,10 +216,16 @@ the top, with 3 mW for each SRAM. The top's run must count every partition at th
 which includes its four SRAMs, or the top grid would be judged with its own 5,000 cells alone.
 
 Each partition has two scan chains, so no chain is longer than 3,500 flops. Top chain c (0 to 15) threads chain
-c mod 2 of partition c / 2 together with the top flops of that partition's column. Because the scan flop's SI arc
-is timed in mission mode too, no hop may cross the die: a chain walks east from the west block through one
-north-strip flop in each column it passes and walks back west the same way, so its longest hop is under 180 um.
-The west block's core flops and its fabric flops take chains 16 and 17.
+c mod 2 of partition c / 2 together with the top flops of that partition's column. It walks east from the west
+block through one north-strip flop in each column it passes and walks back west the same way, so no hop crosses
+the die. The west block's core flops and its fabric flops take chains 16 and 17, and no chain ends on a
+synchronizer's first stage. The kit's scan flops keep SI arcs without a condition on SE, so every hop is timed
+in both modes at SS and FF, but even the 180 um hops of the top's run signoff-4 kept more than 0.5 ns of setup
+slack at the mission clock. The hop bar of the floorplan check therefore guards the chain plan rather than
+timing. At the top the longest hop the plan needs is a row crossing of about 125 um, offset along the row by up
+to half a partition width (165 um in run place-6), while a hop that skips a column is two pitches (219 um), so
+the bar is 180 um. In a partition the longest hop runs about 130 um from the scan pins at the north-east corner
+to the first lane of the west band below the north-west SRAM, and the bar is 150 um.
 
 Port budgets
 ------------

@@ -132,16 +132,30 @@ proc band_order {cells north_edge} {
     return [by_x $cells -decreasing]
   }
 
-  # Crossings: down onto the south flop nearest the north strip and back up
-  # from the next nearest
-  set ranked [lsort -integer -index 0 [lmap inst $south {list [distance $inst [nearest $inst $north]] $inst}]]
-  set south_first [lindex $ranked 0 1]
-  set south_last [lindex $ranked end 1]
-  if {[llength $ranked] > 1} {
-    set south_last [lindex $ranked 1 1]
+  # Crossings: the two shortest links between the strips that share no flop,
+  # the shorter one down and the other back up. They are chosen together,
+  # because the two south flops nearest the north strip often share their
+  # nearest north flop.
+  set links {}
+  foreach south_inst $south {
+    foreach north_inst $north {
+      lappend links [list [distance $south_inst $north_inst] $south_inst $north_inst]
+    }
   }
-  set down [nearest $south_first $north]
-  set up [nearest $south_last [lsearch -all -inline -not -exact $north $down]]
+  set links [lsort -integer -index 0 $links]
+  set one_south [expr {[llength $south] == 1}]
+  set pair {}
+  for {set second 1} {$second < [llength $links] && ![llength $pair]} {incr second} {
+    lassign [lindex $links $second] - south_up north_up
+    for {set first 0} {$first < $second} {incr first} {
+      lassign [lindex $links $first] - south_down north_down
+      if {$north_down ne $north_up && ($one_south || $south_down ne $south_up)} {
+        set pair [list $south_down $north_down $south_up $north_up]
+        break
+      }
+    }
+  }
+  lassign $pair south_first down south_last up
 
   # South flops between the two crossings, nearest first
   set excursion [list $south_first]
@@ -356,33 +370,106 @@ if {![dict size $through]} {
 
   # On its way out a chain takes one north strip flop in every column west of
   # its partition, and one more on its way back. Transit flops are taken
-  # nearest the middle of the column, where the sample fan-out stage lies,
-  # so that every hop is about one partition pitch.
+  # nearest the median of the column's north strip flops, where the sample
+  # fan-out stage lies, so that every hop is about one pitch. The partition's
+  # middle lies east of most of them, and drawing there takes the few flops
+  # at the column's east end that the bands need to cross the row.
   set transit {}
+  set transit_x {}
   foreach item $partitions {
     set name [[lindex $item 1] getName]
-    dict set transit $name [lmap inst [expr {[dict exists $columns $name] ? [dict get $columns $name] : {}}] {
+    set pool [lmap inst [expr {[dict exists $columns $name] ? [dict get $columns $name] : {}}] {
       expr {[lindex [$inst getLocation] 1] >= $north_edge ? $inst : [continue]}
     }]
+    dict set transit $name $pool
+    set xs [lsort -integer [lmap inst $pool {lindex [$inst getLocation] 0}]]
+    if {[llength $xs]} {
+      dict set transit_x $name [lindex $xs [expr {[llength $xs] / 2}]]
+    } else {
+      set box [[lindex $item 1] getBBox]
+      dict set transit_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
   }
+  set transit_y [expr {$north_edge + round($north_strip / 2 * $dbu)}]
+
+  # Approaches are drawn first, because they hold the longest hop of the way
+  # out. A partition's scan inputs sit at its east end, about one and a half
+  # pitches from the transit flops of the column to the west, and the flop
+  # that feeds them must not drive the partition as well: its timing model
+  # cannot know that two of its inputs switch as one, and the timer warns.
+  # An approach is one or two flops from the north strip of the partition's
+  # column and its two neighbours or from the south strip of its own column,
+  # chosen so that its longest hop is as short as possible.
+  set approach {}
+  set approach_south {}
+  for {set index 1} {$index < [llength $partitions]} {incr index} {
+    set partition [lindex $partitions $index 1]
+    set name [$partition getName]
+    set from_x [dict get $transit_x [[lindex $partitions [expr {$index - 1}] 1] getName]]
+    set nearby [lmap item [lrange $partitions [expr {$index - 1}] [expr {$index + 1}]] {[lindex $item 1] getName}]
+    foreach chain [dict get $through $name] {
+      lassign [[$partition findITerm [string map {scan_out scan_in} [[[lindex $chain 1] getMTerm] getName]]] getAvgXY] - pin_x pin_y
+      set places {}
+      foreach column_name $nearby {
+        foreach inst [dict get $transit $column_name] {
+          dict set places $inst [$inst getLocation]
+        }
+      }
+      foreach inst [expr {[dict exists $columns $name] ? [dict get $columns $name] : {}}] {
+        if {[lindex [$inst getLocation] 1] < $north_edge && $inst ni $approach_south} {
+          dict set places $inst [$inst getLocation]
+        }
+      }
+
+      set best {}
+      dict for {feeder place} $places {
+        lassign $place x y
+        set into [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {([llength $best] && $into >= [lindex $best 0]) || [drives $partition $feeder]} continue
+        set hop [expr {max($into, abs($x - $from_x) + abs($y - $transit_y))}]
+        if {![llength $best] || $hop < [lindex $best 0]} {
+          set best [list $hop $feeder]
+        }
+        dict for {step step_place} $places {
+          lassign $step_place step_x step_y
+          set hop [expr {max($into, abs($x - $step_x) + abs($y - $step_y),
+                             abs($step_x - $from_x) + abs($step_y - $transit_y))}]
+          if {$hop < [lindex $best 0] && $step ne $feeder} {
+            set best [list $hop $step $feeder]
+          }
+        }
+      }
+      if {![llength $best]} continue
+      set path [lrange $best 1 end]
+      foreach inst $path {
+        if {[lindex [$inst getLocation] 1] < $north_edge} {
+          lappend approach_south $inst
+          continue
+        }
+        foreach column_name $nearby {
+          dict set transit $column_name [lsearch -all -inline -not -exact [dict get $transit $column_name] $inst]
+        }
+      }
+      dict set approach [lindex $chain 0] $path
+    }
+  }
+
   set outbound {}
   set inbound {}
-  set transit_y [expr {$north_edge + round($north_strip / 2 * $dbu)}]
   for {set index [expr {[llength $partitions] - 1}]} {$index >= 0} {incr index -1} {
     set partition [lindex $partitions $index 1]
     set name [$partition getName]
     foreach chain [dict get $through $name] {
+      set scan_out [lindex $chain 0]
+      set way_in [expr {[dict exists $approach $scan_out] ? [dict get $approach $scan_out] : {}}]
       set out {}
       set back {}
       for {set column 0} {$column < $index} {incr column} {
-        set column_box [[lindex $partitions $column 1] getBBox]
         set column_name [[lindex $partitions $column 1] getName]
         set pool [dict get $transit $column_name]
-        set centre [expr {([$column_box xMin] + [$column_box xMax]) / 2}]
-        # The flop that feeds the partition's scan input must not drive the
-        # partition too: its timing model cannot know that two of its inputs
-        # switch as one, and the timer warns.
-        set avoid [expr {$column == $index - 1 ? $partition : ""}]
+        set centre [dict get $transit_x $column_name]
+        # Without an approach the last transit flop feeds the scan input.
+        set avoid [expr {$column == $index - 1 && ![llength $way_in] ? $partition : ""}]
         lappend out [take_nearest pool $centre $transit_y $avoid]
         lappend back [take_nearest pool $centre $transit_y]
         if {"" in [concat $out $back]} {
@@ -390,33 +477,9 @@ if {![dict size $through]} {
         }
         dict set transit $column_name $pool
       }
-
-      # The scan inputs sit at the partition's east end, about one and a half
-      # pitches from the last transit flop. A flop between the two, in that
-      # column or the partition's own, shortens the longer hop where one is free.
-      if {[llength $out]} {
-        lassign [[lindex $out end] getLocation] last_x last_y
-        lassign [[$partition findITerm [string map {scan_out scan_in} [[[lindex $chain 1] getMTerm] getName]]] getAvgXY] - pin_x pin_y
-        set longest [expr {abs($pin_x - $last_x) + abs($pin_y - $last_y)}]
-        set bridge {}
-        foreach column_name [list [[lindex $partitions [expr {$index - 1}] 1] getName] $name] {
-          foreach inst [dict get $transit $column_name] {
-            lassign [$inst getLocation] x y
-            set hop [expr {max(abs($x - $last_x) + abs($y - $last_y), abs($pin_x - $x) + abs($pin_y - $y))}]
-            if {$hop < $longest && ![drives $partition $inst]} {
-              set longest $hop
-              set bridge [list $column_name $inst]
-            }
-          }
-        }
-        if {[llength $bridge]} {
-          lassign $bridge column_name inst
-          dict set transit $column_name [lsearch -all -inline -not -exact [dict get $transit $column_name] $inst]
-          lappend out $inst
-        }
-      }
-      dict set outbound [lindex $chain 0] $out
-      dict set inbound [lindex $chain 0] [lreverse $back]
+      lappend out {*}$way_in
+      dict set outbound $scan_out $out
+      dict set inbound $scan_out [lreverse $back]
     }
   }
   set used [concat {*}[dict values $outbound] {*}[dict values $inbound]]

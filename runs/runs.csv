@@ -26,3 +26,4 @@ route-4,2026-12-23,mlse_detector,GDS,0.000,0.000,0.000,0,0,4663,288aa7d (edited)
 route-7,2026-12-23,mlse_bank,GDS,0.000,0.000,0.013,2,0,95848,288aa7d (edited),M7 straps at 5.4 um; signoff-3: 25 checks pass (drop 0.60%; drc 0); gatesim and crossings fail on RTL and synthesis; levels open; record has no rows yet
 signoff-3,2026-12-23,mlse_detector,sign-off,0.066,0.000,0.012,0,0,4663,56fde97,SIGNOFF PASS: 27 checks; mutants 26/30 and 17/20; drop 0.61%
 signoff-4,2026-12-23,mlse_bank,sign-off,0.175,0.000,0.011,2,0,129074,84f3143,SIGNOFF PASS: 29 checks with levels; drop 0.60% at 274 mW; mutants 28/30 and 18/20
+place-6,2026-12-23,mlse_bank,finish (no GDS),0.000,0.000,0.013,2,0,,ced990b+stitch,approaches drawn before transit flops; transit at the column median; band crossings chosen as a pair; longest top hop 165.4 um (was 181.4); scan_hop_limit back to 180 um; partition stitch unchanged

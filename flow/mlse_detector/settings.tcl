@@ -69,8 +69,10 @@ set scan_in_ports scan_in*
 set scan_out_ports scan_out*
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 set chain_length_limit 3500
-# No scan hop may be longer than this, in microns, because the shift path
-# is timed at the mission clock too.
+# No scan hop may be longer than this, in microns. The longest hop the
+# chains need runs from the scan pins at the north-east corner to the first
+# lane of the west band, below the north-west SRAM, about 130 um. As at the
+# top, the bar checks the chain plan, and timing has ample room at this length.
 set scan_hop_limit 150.0
 set synchronizer_first_stage {}
 
