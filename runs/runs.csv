@@ -27,3 +27,7 @@ route-7,2026-12-23,mlse_bank,GDS,0.000,0.000,0.013,2,0,95848,288aa7d (edited),M7
 signoff-3,2026-12-23,mlse_detector,sign-off,0.066,0.000,0.012,0,0,4663,56fde97,SIGNOFF PASS: 27 checks; mutants 26/30 and 17/20; drop 0.61%
 signoff-4,2026-12-23,mlse_bank,sign-off,0.175,0.000,0.011,2,0,129074,84f3143,SIGNOFF PASS: 29 checks with levels; drop 0.60% at 274 mW; mutants 28/30 and 18/20
 place-6,2026-12-23,mlse_bank,finish (no GDS),0.000,0.000,0.013,2,0,,ced990b+stitch,approaches drawn before transit flops; transit at the column median; band crossings chosen as a pair; longest top hop 165.4 um (was 181.4); scan_hop_limit back to 180 um; partition stitch unchanged
+eco-1,2026-12-23,mlse_bank_eco,repair (placement),-0.255,-4.224,,,,,3453f3d (edited),ECO on the base's routed top; length buffering after timing repair undid it; 16 port buffers legalized back into their far stage box (up to 101.6 um); rejected
+eco-2,2026-12-23,mlse_bank_eco,GDS,0.000,0.000,0.011,0,0,,3453f3d (edited),871 cells added moved or resized; decisions met; est_power[0] +13.0 ps at SS (trial sign-off +15.2 ps); flat timing -2.1 ps FAIL
+eco-3,2026-12-23,mlse_bank_eco,GDS,0.000,0.000,0.011,0,0,,3453f3d (edited),980 cells (392 added; 274 moved; 314 resized; 652 removed); decisions +142.4 ps (partition 0) to +211.9 ps (partition 7) at SS; estimate inputs +44.8 ps; own checks pass
+signoff-5,2026-12-23,both,sign-off,0.066/0.175,0.000,0.012/0.011,,0,11759/129074,921b20b,clean checkout: SIGNOFF PASS at both levels; own checks pass; flat-timing self-test missed a top net entering a partition (fixed)

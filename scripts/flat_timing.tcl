@@ -103,6 +103,65 @@ if {[llength $missing]} {
   error "flat timing: [llength $missing] loaded nets without parasitics, such as [lindex $missing 0]"
 }
 
+# Each SPEF must also cover its own level's loaded nets. A top net that enters a
+# partition is one net in the flat view, so the partition's SPEF alone makes it
+# look annotated in the report above.
+proc spef_nets {file} {
+  set names {}
+  set nets {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\*(\d+)\s+(\S+)$} $line -> index name]} {
+      dict set names "*$index" [string map {\\ {}} $name]
+    } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> name]} {
+      if {[dict exists $names $name]} {
+        set name [dict get $names $name]
+      }
+      dict set nets [string map {\\ {}} $name] 1
+    }
+  }
+  close $stream
+  if {![dict size $nets]} {
+    error "flat timing: no D_NET in $file"
+  }
+  return $nets
+}
+
+proc uncovered_nets {nets spef_nets prefix} {
+  set missing {}
+  foreach net $nets {
+    set pins [get_pins -quiet -of_objects $net]
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {!$loads} continue
+    set tied 0
+    foreach pin $pins {
+      if {[get_property $pin direction] eq "output" && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set tied 1
+      }
+    }
+    if {$tied} continue
+    set name [string map {\\ {}} [get_full_name $net]]
+    if {$prefix ne ""} {
+      set name [string range $name [string length $prefix] end]
+    }
+    if {![dict exists $spef_nets $name]} {
+      lappend missing [get_full_name $net]
+    }
+  }
+  return $missing
+}
+
+set top_missing [uncovered_nets [get_nets *] [spef_nets $::env(TOP_SPEF)] ""]
+set first [lindex $partitions 0]
+set partition_missing [uncovered_nets [get_nets $first/*] [spef_nets $::env(PARTITION_SPEF)] "$first/"]
+foreach {level missing} [list top $top_missing partition $partition_missing] {
+  if {[llength $missing]} {
+    puts [join [lrange $missing 0 19] \n]
+    error "flat timing: [llength $missing] loaded nets without parasitics in the $level SPEF, such as [lindex $missing 0]"
+  }
+}
+
 # Slack overall and across partition pins
 set boundary {}
 foreach partition $partitions {
