@@ -1,5 +1,8 @@
 #!/bin/bash
 # Prove a gate netlist equal to the RTL: tools/equiv.sh TOP NETLIST STAGES_DIR WORK_DIR FILE...
+# EQUIV_CLOCKS names the clocks, EQUIV_CONSTANTS the inputs held (PORT=VALUE), EQUIV_BLACKBOX the
+# modules compared at their pins, and EQUIV_TIED the MODULE/PIN inputs of such boxes that the
+# netlist's copy ties low.
 set -euo pipefail
 
 if [ $# -lt 5 ]; then
@@ -14,6 +17,7 @@ shift 4
 root=$(pwd)
 tools=$root/tools
 : "${SYNTH:=gatesyn}" "${EQUIV:=eqcheck}" "${THREADS:=4}" "${EQUIV_WALL:=1800}" "${EQUIV_CLOCKS:=clk}"
+: "${EQUIV_CONSTANTS:=scan_en=0}" "${EQUIV_BLACKBOX:=}" "${EQUIV_TIED:=}"
 
 for input in "$netlist" "$stages" "$@"; do
     [ -e "$input" ] || { echo "equiv: missing $input" >&2; exit 2; }
@@ -43,9 +47,13 @@ done
 # Reference without the scan outputs, which the RTL ties low and the layout stitches.
 ref_libs=()
 for lib in "${libs[@]}"; do ref_libs+=(--lib "$lib"); done
+for box in $EQUIV_BLACKBOX; do ref_libs+=(--blackbox "$box"); done
 "$SYNTH" ref --top "$top" "${ref_libs[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" -I rtl "$@"
 python3 "$tools/drop_ports.py" "$netlist" "$work/in/net.v" "$top" scan_out
+if [ -n "$EQUIV_TIED" ]; then
+    python3 "$tools/tie_pins.py" "$work/in/net.v" "$work/in/net.v" $EQUIV_TIED
+fi
 cp -r "$stages" "$work/in/stages"
 
 # An x in the RTL (a default arm, an undriven net) may take any value in the netlist.
@@ -57,8 +65,15 @@ fi
 
 quoted_libs=$(printf "'%s', " "${libs[@]}")
 quoted_clocks=$(printf "'%s', " $EQUIV_CLOCKS)
+constants=""
+for held in $EQUIV_CONSTANTS; do
+    name=${held%%=*}
+    case $name in *"["*) name="'$name'" ;; esac
+    constants+="$name: ${held#*=}, "
+done
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${quoted_libs%, }|" -e "s|@CLOCKS@|${quoted_clocks%, }|" \
     -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|$THREADS|" -e "s|@WALL@|$EQUIV_WALL|" \
+    -e "s|@CONSTANTS@|${constants%, }|" \
     "$tools/equiv_job.yaml" > "$work/job.yaml"
 # Several clocks need the pulse guard off, so glitches and crossings are left to the crossing check.
 if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
