@@ -1,0 +1,281 @@
+Mezereon-MLSE testbench
+=======================
+
+One self-checking testbench, ``mlse_bank_tb``, drives the whole bank through its ports and serves both levels.
+The partition's sign-off runs it with the partition's RTL inside the top, and the top's sign-off runs it as it
+stands. Each run is picked by ``+test=NAME``, ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog in
+core cycles. The same runs pass in sign-off's two-state simulator and in the four-state simulator
+(``make sim-bench``).
+
+Structure
+---------
+
+The top module makes both clocks (``clk`` from ``+period_ns``, ``hclk`` at 4 ns with a 0.3 ns offset), drives
+the resets, the estimate link and an AHB-Lite master, and instantiates the bank as ``dut``. A small interconnect
+model gives ``hready`` as a bus matrix would, so the master sees the slave's wait states. The master can issue
+single transfers, back-to-back pipelined transfers and an access in the first ``hclk`` cycle after
+``hresetn`` rises.
+
+Eight instances of ``mlse_tb_subcarrier`` sit on the sample and decision ports, one per subcarrier. Each reads
+a case from ``tests/cases/`` and sends its samples with one of these arrival patterns:
+
+=========== ========================================================================================
+Pattern     Samples a cycle
+=========== ========================================================================================
+mean        4 and 5 in a fixed pattern of mean 80/17 = 4.706, with one +1/-1 burst every 51 cycles
+bursts      pauses of 10 to 265 cycles, runs at 6 and runs of random counts, within the contract's
+            512-sample bucket
+trickle     0 to 2
+saturate    6 in every cycle, outside the contract when it lasts
+=========== ========================================================================================
+
+The bursty patterns put in a count of 7 now and then, which must write no sample. The same instance checks
+every decision beat as it leaves the bank.
+
+Port monitors in the top check in every cycle that ``est_ready`` is low from the third edge of either reset,
+``hreadyout`` is high from the third ``hclk`` edge of a fabric reset and ``hresp`` stays OKAY. Once the bench is
+armed, ``est_ready``, ``hreadyout``, the decision valids and the read data are never unknown. A beat on a
+subcarrier that the bench has stopped or disabled is an error.
+
+Checking against the reference model
+------------------------------------
+
+The cases are written by ``tests/cases/gen_cases.py`` from the bit-exact reference model in ``model/`` and are
+committed with it. A case holds, for each subcarrier, the samples, the decisions under its primary target and
+under an alternate target, and the targets. ``make model-check`` regenerates the cases and fails if a committed
+file differs.
+
+The checker numbers the samples it has sent since the stream started, which is sample 0 of the partition when
+the stream starts after the subcarrier is active. Decision d belongs to sample d + 12, and the beats must carry
+the decisions in order with no gap. A window is compared when all its 80 samples came from the case file and
+none of them can have been lost to a ring overflow. There are three check modes:
+
+=============== ============================================================================================
+Mode            Each decision is compared with
+=============== ============================================================================================
+primary         the decision under the primary target
+alternate       the decision under the alternate target (a target written while the subcarrier was disabled)
+changes         both, and every pass must match one target in all its windows. That target must have been
+                in force at some time between the arrival of the pass's last sample, less 64 cycles for the
+                target to settle, and the pass's first beat less 80 cycles.
+=============== ============================================================================================
+
+At the end of a stream the checker requires exactly as many decisions as the sent samples complete passes. It
+also measures the latency of every pass that found the decision path idle, against the 300-cycle limit, and
+the decision rate from pass 2 on.
+
+Runs
+----
+
+=============== ===================================================== ==================================================
+Run             Drives                                                Checks
+=============== ===================================================== ==================================================
+workload        all eight subcarriers at the mean rate, targets by    every decision, counts, latency (figure
+                estimate (odd) and TARGET write (even)                ``latency_cycles``), STATUS after the traffic
+capacity        input saturated on all subcarriers until the rings    decision rate (figure ``decisions_per_cycle``),
+                overflow, streams wrapping                            decisions before the overflow, overflow flags
+                                                                      where they must and may be set, their
+                                                                      write-one-to-clear
+registers       every register, reserved bits, narrow writes,         reset values, access rules, wait states,
+                unmapped addresses, pipelined transfers, unsorted     TARGET reads through the status crossing,
+                thresholds, an estimate against a TARGET write at     binning at and next to every threshold, the later
+                20 offsets                                            of estimate and write stays
+reset_core      core reset in mid-traffic with an estimate held       est_ready low in reset, the estimate taken once
+                across reset entry, samples for partitions without    against the reloaded thresholds, registers kept,
+                a target                                              table emptied, samples without a target dropped
+reset_fabric    fabric reset in mid-traffic twice, the first access   registers to their defaults, table kept, a TARGET
+                after it a read and then a write of ENABLE; a TARGET  write still crossing lost, the first access after
+                write half an ``hclk`` cycle before the first reset   reset served, enables written then come back
+reset_both      both resets with an estimate held and ENABLE written  as a core reset then a fabric reset; samples that
+                in the first cycle; subcarrier 7 disabled in          reach a partition in its first cycle out of reset
+                mid-burst and enabled into a running stream           are kept
+reset_sweep     each reset kind at each of 24 core cycles of a        registers, STATUS and binning after each reset
+                configuration transfer
+disable         subcarriers disabled after given beats, new targets   no beat after the disable, no beat repeated,
+                while disabled, both row ends disabled at once        alternate target in effect after the enable
+target_change   input saturated, passes back to back, three target    each pass on one target that was in force (mode
+                changes a subcarrier at different points of a pass    changes), both targets used
+memory2         memory 2 on every subcarrier, then each stream on     every decision
+                every partition
+stress          noisy and mismatched channels on every partition in   every decision, silence after a stream cut short
+                turn, mixed patterns, streams cut inside a pass, all  inside a pass, last beats exactly P cycles apart
+                subcarriers cut by one ENABLE write in a burst
+test_mode       each reset kind with ``test_mode`` high               the same reset behaviour as in mission mode
+=============== ===================================================== ==================================================
+
+All twelve runs take 3.7 s together in sign-off's simulator (run mut_mlse_bank), against a budget of 40 s.
+
+Two of the checks depend on exact timing, and the bench derives that timing from what it sees at the ports:
+
+* In ``reset_fabric`` the TARGET write's data phase ends at an ``hclk`` edge and ``hresetn`` falls at the next
+  falling edge. The write would need one more ``hclk`` edge to launch and about four core cycles to cross, while
+  the core end of the crossing enters reset about four core cycles after ``hresetn`` falls, so the write is lost
+  with at least one core cycle to spare.
+* In ``reset_both`` only subcarrier 7 has a table entry, so the target unit sends it in every cycle. The bench
+  disables the subcarrier in mid-burst, and the last beat dates the fall of its enable (the two collection
+  stages). It writes the enable again 147 ``hclk`` periods later, which is exactly 500 ``clk`` periods, so that
+  transfer crosses in the same number of core cycles and the enable rises 500 cycles after it fell. The
+  partition samples its pins from the second edge after that (its reset stage, then its pin registers), and the
+  stream starts so that its first 6 samples arrive at that edge. Starting one cycle earlier makes the bench fail
+  on the unchanged design, because those samples arrive while the partition is still in reset.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 in control logic at each level. Every survivor
+of the last whole runs (the partition's run signoff-3 and the top's run signoff-4) is listed below. A survivor
+is answered by a run that now catches it, by an equivalence proof, or it stays open with the argument for why no
+port can see it.
+
+Equivalence proofs
+~~~~~~~~~~~~~~~~~~
+
+A mutant that no port can see is proved equal to the original by the equivalence checker. ``make mutant-proofs``
+(``scripts/mutant_proofs.py``) copies the RTL into ``build/mutants/proofs/``, writes the mutant into the copy
+and proves the changed unit against a netlist of the original unit, from a reset of ``rst_n`` and with every
+output compared in every cycle. The netlist is first proved against the original RTL, so the two proofs
+together show the mutant equal to the original. The checker's command lines are in ``tools/``.
+
+A unit is a set of partition modules wired as in the partition, with everything else that reaches them left
+as a free input (``tb/mlse_proof_units.sv``). Outputs that agree for every input sequence also agree inside the
+partition, whatever the rest of it does, so a proof on a unit holds at the partition's ports.
+
+================ ================================================= ====================================
+Unit             Modules                                           Free inputs
+================ ================================================= ====================================
+``fetch``        RAM phase flop, pass scheduler, sample reader     written words, pass ready, RAM data
+``sample``       sample writer and the fetch unit                  sample counts and data, pass ready,
+                                                                   RAM data
+``pass``         fetch unit and decision path (scan off)           written words, RAM data, targets
+================ ================================================= ====================================
+
+A proof that ends without an answer is no proof, and the mutant stays open. ``make mutant-proofs-open`` repeats
+those attempts. ``make mutant-proofs-selftest`` runs the bad input, the partition's mutant 17 (the odd
+sequencer's ``last_engine`` inverted, which the bench catches), and passes only if the checker finds the
+difference.
+
+Survivors of the last whole runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs named in the last column are the sign-off command's runs of this change, ``signoff run
+signoff/mlse_detector.toml --only bench,coverage,mutants -j 4 --out build/signoff/mut_mlse_detector`` and the
+same for ``mlse_bank`` (``mut_mlse_bank``). The times of the proofs are from ``make mutant-proofs``, and those
+of the open attempts from ``scripts/mutant_proofs.py --mutant KEY`` with ``MUTANT_WALL=600``, as
+``make mutant-proofs-open`` runs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 5 25 43 17
+
+   * - Level
+     - No.
+     - Change
+     - Verdict now
+     - Shown by
+   * - partition
+     - 2
+     - ``ram_held[0]`` clears in every cycle but the ones that its clear condition names, so it is
+       set only in the cycle after its pass starts
+     - open. ``ram_held`` only gates a pass start. A pass lasts 80 cycles, so a pass that reuses a
+       survivor RAM starts at least 160 cycles after the pass that wrote it, and that pass's
+       traceback issued its last read 150 cycles after its start (83 cycles to the first read, then
+       67 reads). The original's hold has therefore always ended when a start is possible, and the
+       changed ``pass_ready`` differs only while a pass runs, when no pass can start. The attempt on
+       the ``pass`` unit ended without an answer after 509 s.
+     - survives mut_mlse_detector; ``make mutant-proofs-open``
+   * - partition
+     - 20
+     - ``data_valid`` stuck at 1 in the write condition of ``buffer[1][2]``
+     - open. The extra write happens only while a sequencer waits at engine 1 of a word in slot 2
+       because that word is not written yet. It has issued engine 0's word for the same slot, so the
+       slot's old word is used up, and the stale data lands two cycles after engine 0's word. A pass
+       starts only once all its words are written, so engine 1's own word lands before any step
+       reads the slot. The attempt on the ``sample`` unit ended without an answer after 367 s.
+     - survives mut_mlse_detector; ``make mutant-proofs-open``
+   * - partition
+     - 21
+     - ``g_fetch[1].slot[0]`` inverted at its flop's output, its own hold path included
+     - proved equivalent on the ``fetch`` unit (EQUIVALENT, exit 0, 26 s). The bit toggles in every
+       cycle in which the register is not loaded, so it reads right in every cycle of the odd RAM
+       phase, the only cycles in which the odd sequencer's slot is read or loaded.
+     - ``make mutant-proofs``
+   * - partition
+     - 26
+     - ``g_fetch[1].due_step[7]`` stuck at 0 in ``lead_step >= due_step``
+     - proved equivalent on the ``fetch`` unit (EQUIVALENT, exit 0, 7 s). Bit 7 needs ``next_pass``
+       with an index of 6 or more. The odd sequencer enters the next pass at index 1 and can reach
+       index 3, but leaves index 3 only once that pass runs (``lead_step`` is at most 79 + 20 = 99
+       during a pass, below 104), and then ``next_pass`` is clear.
+     - ``make mutant-proofs``
+   * - partition (control)
+     - 91
+     - ``rst_n || local_rst_n`` stuck at 0 in the root gate's enable, so the gate reopens two edges
+       after the partition's reset ends and its first edge out of reset is lost
+     - caught by ``reset_both``: the samples that reach the partition in its first cycle out of
+       reset are dropped, and every decision after them is off by 6 samples
+     - mut_mlse_detector
+   * - partition (control)
+     - 94
+     - ``data_engine == 5`` stuck at 1 in the write condition of ``buffer[5][1]``
+     - open. ``buffer[5][1]`` also takes the words of engines 0 to 4 for slot 1. A sequencer fills a
+       slot for engines 0 to 5 in that order, and only once the slot's old word is used up, so
+       engine 5's own word lands last and before any step reads it. The attempt on the ``sample``
+       unit ended without an answer after 365 s.
+     - survives mut_mlse_detector; ``make mutant-proofs-open``
+   * - partition (control)
+     - 105
+     - ``fetch_index[1] != 4'd1`` becomes ``!= 4'd0``, so a pass start no longer waits for the odd
+       sequencer
+     - open. The original waits while the odd sequencer is at word 1 with fewer than four engines
+       done. A pass starts only once words b to b + 49 of its base b are written. When the stream
+       sets the start, word 49 comes at least 8 words (over 10 cycles) after word 41, the last word
+       1 that the sequencer needs, and it issues one engine every 2 cycles. With passes back to back
+       it may start word 1 at step 68 and has issued all six engines by step 79. The attempt on the
+       ``sample`` unit ended without an answer after 412 s.
+     - survives mut_mlse_detector; ``make mutant-proofs-open``
+   * - top
+     - 5
+     - ``data_engine[2]`` stuck at 1 in the write condition of ``buffer[4][2]`` of ``u_detector_5``
+     - open. ``buffer[4][2]`` also takes engine 0's words for slot 2, which the sequencer issues
+       before engine 4's own, so the argument of the partition's 94 holds. The attempt on the
+       ``sample`` unit ended without an answer after 353 s.
+     - survives mut_mlse_bank; ``make mutant-proofs-open``
+   * - top
+     - 8
+     - the next value of ``u_config_crossing.take_q`` inverted, in reset and out of it, so the core
+       takes the register file's values in every cycle
+     - caught by ``reset_fabric``: a TARGET write still crossing when ``hresetn`` falls reaches the
+       table
+     - mut_mlse_bank
+   * - top (control)
+     - 90
+     - the partition's 105, in ``u_detector_7``
+     - open, with the argument and the attempt of the partition's 105
+     - survives mut_mlse_bank
+   * - top (control)
+     - 103
+     - bit 3 of ``g_fetch[0].index``'s next value inverted outside reset, in ``u_detector_7``
+     - open. The bit toggles in every cycle in which the index is not loaded, so the index reads
+       right in the even RAM phase, where the even sequencer decides. In the other phase only
+       ``even_done`` reads it, and index 0 then reads as 8, so ``even_done`` can rise early for word
+       0 of the next pass. As for 105, a start never waits for ``even_done``: word 49 comes at least
+       9 words after word 40, the last word 0, and with passes back to back word 0 is done by step
+       72. The attempt on the ``sample`` unit ended without an answer after 413 s.
+     - survives mut_mlse_bank; ``make mutant-proofs-open``
+
+Of the eleven, two are now caught, two are proved equivalent and seven stay open. The sign-off command's own
+figures count the proved ones as survivors, because it does not read these proofs:
+
+======================= ============ ========== ============ ==========
+Figure                  partition    partition  top          top
+                        signoff-3    mut run    signoff-4    mut run
+======================= ============ ========== ============ ==========
+mutants, all            26 of 30     26 of 30   28 of 30     29 of 30
+mutants, control        17 of 20     18 of 20   18 of 20     18 of 20
+lines covered           99.5%        99.5%      99.7%        99.7%
+branches covered        99.5%        99.5%      99.7%        99.7%
+bench runs, simulator   2.3 s        2.9 s      2.9 s        3.7 s
+======================= ============ ========== ============ ==========
+
+With the two proofs, 28 of 30 of the partition's drawn mutants are caught or proved equal, and 18 of 20 of its
+control mutants.
