@@ -10,6 +10,7 @@ include tools/tools.mk
 include scripts/checks.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+include scripts/mutants.mk
 
 BUILD := build
 
@@ -90,13 +91,18 @@ signoff-bank: final-bank
 	signoff run signoff/mlse_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mlse_bank
 
 # Every level from a clean checkout, one whole run at a time, then the own checks
+# A failing step does not stop the later ones, so that one run shows every miss; the target
+# fails at the end if any step failed.
+SIGNOFF_STEPS := signoff-detector signoff-bank signoff-eco cell-count own-checks own-checks-eco \
+  own-checks-selftest selftest mutant-proofs mutant-proofs-selftest handoff handoff-selftest
+
 signoff:
-	$(MAKE) signoff-detector
-	$(MAKE) signoff-bank
-	$(MAKE) cell-count
-	$(MAKE) own-checks
-	$(MAKE) own-checks-selftest
-	$(MAKE) selftest
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # Placed standard cells without fillers and taps, for the size row of the README
 .PHONY: cell-count

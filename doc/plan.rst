@@ -240,6 +240,9 @@ AHB-Lite                            west        50% of 4 ns in and out register 
 scan                                west        40% of 10 ns           shift paths only
 =================================== =========== ====================== ============================
 
+In the ECO revision the equalizer samples and the estimate link take 50% of the core period (588 ps) outside, and
+the decisions leave on the east edge with an output budget of 50%. AHB-Lite and scan keep their budgets.
+
 RTL freeze
 ----------
 
@@ -268,3 +271,22 @@ to 50%. The input pin registers already sit at the pins, so 50% holds with the f
 stage of partition P is placed at x(P) + (W - x(P))/2, where W is the die width, so its flop is at most about
 half the die from either pin position, which fits the 50% output budget with buffered wire. The ECO then moves pins
 and adds buffers only.
+
+ECO revision
+------------
+
+The ECO revision, ``mlse_bank_eco``, is the base's routed top with the decision pins on the east edge and half
+the core period (588 ps) outside for the equalizer samples, the estimate link and the decisions. AHB-Lite keeps
+half the fabric period, and scan shift is as in the base. A stage of its own, run on the base's routed database,
+moves the pins and adds, moves and sizes buffers, so the partitions, the RTL, the clock tree and the outline stay
+as signed off, and at most 2,000 top cells are added, moved or resized.
+
+The far collection stages sit on the core's south edge, so a bus running east can only pass the stages east of
+its own on their north side. Partition 0's bus therefore runs northmost, and the pins follow the same order from
+the south-east corner northward: ``dec_valid_7`` and ``dec_symbols_7``, then partition 6, up to partition 0. On
+every third M4 track (0.144 um pitch) the 136 pins take 19.5 um of the edge, 12 um beside the south strip and
+7.3 um beside partition 7. A decision path has 1176 - 588 - 35 = 553 ps inside. Partition 0's stage lies 435 um
+from the edge, and five buffers bring its bus to the pin in 346 ps (``runs/eco-1_east_decisions.rst``).
+
+The estimate inputs had the least room at 50% (13 ps in run eco-2), so the stage also resizes their repeaters,
+aiming at 40 ps of slack.

@@ -31,3 +31,5 @@ eco-1,2026-12-23,mlse_bank_eco,repair (placement),-0.255,-4.224,,,,,3453f3d (edi
 eco-2,2026-12-23,mlse_bank_eco,GDS,0.000,0.000,0.011,0,0,,3453f3d (edited),871 cells added moved or resized; decisions met; est_power[0] +13.0 ps at SS (trial sign-off +15.2 ps); flat timing -2.1 ps FAIL
 eco-3,2026-12-23,mlse_bank_eco,GDS,0.000,0.000,0.011,0,0,,3453f3d (edited),980 cells (392 added; 274 moved; 314 resized; 652 removed); decisions +142.4 ps (partition 0) to +211.9 ps (partition 7) at SS; estimate inputs +44.8 ps; own checks pass
 signoff-5,2026-12-23,both,sign-off,0.066/0.175,0.000,0.012/0.011,,0,11759/129074,921b20b,clean checkout: SIGNOFF PASS at both levels; own checks pass; flat-timing self-test missed a top net entering a partition (fixed)
+signoff-1,2026-12-23,mlse_bank_eco,sign-off,0.045,0.000,0.011,0,0,129074,3453f3d (edited),SIGNOFF FAIL: 26 pass; frozen and goals pass (980 cells); bench/coverage/mutants/gatesim fail on reset_both with the working tree's uncommitted testbench (pass on the committed one); record has no rows yet
+signoff-2,2026-12-23,mlse_bank_eco,sign-off,0.045,0.000,0.011,0,0,129074,3453f3d (edited),SIGNOFF PASS: 30 checks with levels (--record); frozen logic/clock_tree/outline/ports unchanged; 980 cells of 2000; decisions +0.185 ns at worst; drop 0.60% at 274 mW; mutants 29/30 and 18/20

@@ -15,6 +15,23 @@ mlse_bank,setup_slack_ns,0.174813
 mlse_bank,synth_cells,4815
 mlse_bank,timed_endpoints,8938
 mlse_bank,wire_length_um,145012
+mlse_bank_eco,bench_cycles,2990
+mlse_bank_eco,bench_decisions_per_cycle,4.8
+mlse_bank_eco,bench_latency_cycles,246
+mlse_bank_eco,cell_area_um2,1457.66
+mlse_bank_eco,core_area_um2,126825
+mlse_bank_eco,die_area_um2,129074
+mlse_bank_eco,eco_cells,980
+mlse_bank_eco,excepted_endpoints,1420
+mlse_bank_eco,exceptions,16
+mlse_bank_eco,hold_slack_ns,0.01083
+mlse_bank_eco,max_delays_ns,1.176
+mlse_bank_eco,period_ns,1.176
+mlse_bank_eco,power_mw,274.035
+mlse_bank_eco,setup_slack_ns,0.04505
+mlse_bank_eco,synth_cells,4815
+mlse_bank_eco,timed_endpoints,8938
+mlse_bank_eco,wire_length_um,159947
 mlse_detector,bench_cycles,2990
 mlse_detector,bench_decisions_per_cycle,4.8
 mlse_detector,bench_latency_cycles,246

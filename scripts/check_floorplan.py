@@ -357,6 +357,27 @@ def run_checks(settings, limits, macros, design, check):
             wrong.append(f"{name} is on {pin['layers']}, not {layers[wanted[0]]}")
     check.expect(not wrong, f"signal pins on their edges and layers ({len(wrong)} wrong{': ' + '; '.join(wrong[:3]) if wrong else ''})")
 
+    # pin order along an edge where the settings give one, south to north or west to east
+    for edge, key in edges.items():
+        order = settings.get(f"pin_order_{edge}")
+        if order is None:
+            continue
+        axis = 1 if edge in {"east", "west"} else 0
+        groups = []
+        for pattern in order:
+            places = sorted(pin["place"][axis] for name, pin in design["pins"].items()
+                            if fnmatch.fnmatchcase(name, pattern) and pin["place"] is not None)
+            groups.append((pattern, places))
+        empty = [pattern for pattern, places in groups if not places]
+        swapped = [f"{first[0]} reaches {second[0]}" for first, second in zip(groups, groups[1:])
+                   if first[1] and second[1] and first[1][-1] >= second[1][0]]
+        listed = {name for name in design["pins"] if any(fnmatch.fnmatchcase(name, pattern) for pattern in order)}
+        on_edge = {name for name in design["pins"] if any(fnmatch.fnmatchcase(name, pattern) for pattern in settings[key])}
+        unlisted = sorted(on_edge - listed)
+        check.expect(not empty and not swapped and not unlisted,
+                     f"pins on the {edge} edge in their order ({len(groups)} groups; {len(empty)} empty, {len(swapped)} out of order"
+                     f"{': ' + swapped[0] if swapped else ''}, {len(unlisted)} pins without a place in the order)")
+
     # supply pins and grid layers
     supply_layer = one(settings, "supply_pin_layer")
     supply_pins = [pin for pin in design["pins"].values() if pin["use"] in {"POWER", "GROUND"}]

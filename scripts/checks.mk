@@ -6,7 +6,10 @@ PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Each level is checked on its routed netlist once the layout has written it, and on the
-# detail-placed netlist before that.
+# detail-placed netlist before that. BANK_LEVEL names the top's layout folder, BANK_SDC the
+# stem of its constraints, so that another revision of the top can be checked alike.
+BANK_LEVEL ?= mlse_bank
+BANK_SDC ?= mlse_bank
 level_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/5_detail_place.v)
 
 # scan shift
@@ -24,9 +27,9 @@ scan-check-detector: | $(call level_netlist,mlse_detector)
 	  --harness tb/scan/detector_shift_tb.sv --harness-top detector_shift_tb \
 	  --work $(CHECKS_DIR)/scan_mlse_detector | tee $(CHECKS_DIR)/scan_mlse_detector.txt
 
-scan-check-bank: | $(call level_netlist,mlse_bank) $(call level_netlist,mlse_detector)
+scan-check-bank: | $(call level_netlist,$(BANK_LEVEL)) $(call level_netlist,mlse_detector)
 	@mkdir -p $(CHECKS_DIR)
-	$(SCAN_CHECK) --top mlse_bank --netlist $(call level_netlist,mlse_bank) \
+	$(SCAN_CHECK) --top mlse_bank --netlist $(call level_netlist,$(BANK_LEVEL)) \
 	  --partition $(call level_netlist,mlse_detector) \
 	  --harness tb/scan/bank_shift_tb.sv --harness-top bank_shift_tb \
 	  --work $(CHECKS_DIR)/scan_mlse_bank | tee $(CHECKS_DIR)/scan_mlse_bank.txt
@@ -69,16 +72,16 @@ flat-estimate-mlse_detector flat-estimate-mlse_bank: flat-estimate-%: | build/%/
 # One session a corner and mode
 define flat_session
 .PHONY: flat-$(1)-$(2)
-flat-$(1)-$(2): $(call estimate_target,mlse_bank) $(call estimate_target,mlse_detector) \
-  | $(call level_netlist,mlse_bank) $(call level_netlist,mlse_detector)
+flat-$(1)-$(2): $(call estimate_target,$(BANK_LEVEL)) $(call estimate_target,mlse_detector) \
+  | $(call level_netlist,$(BANK_LEVEL)) $(call level_netlist,mlse_detector)
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/$(1)_$(2).txt
 	PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(1) FLAT_MODE=$(2) PARTITION_MODULE=mlse_detector PARTITION_COUNT=8 \
-	  TOP_NETLIST=$(call level_netlist,mlse_bank) PARTITION_NETLIST=$(call level_netlist,mlse_detector) \
-	  TOP_SPEF=$(call level_spef,mlse_bank,$(1)) PARTITION_SPEF=$(call level_spef,mlse_detector,$(1)) \
-	  PARASITICS="top $(call parasitics_kind,mlse_bank), partition $(call parasitics_kind,mlse_detector)" \
-	  PROPAGATED_CLOCKS=$(if $(call level_routed,mlse_bank),1,0) \
-	  SDC_FILE=constraints/mlse_bank_$(2).sdc FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).txt \
+	  TOP_NETLIST=$(call level_netlist,$(BANK_LEVEL)) PARTITION_NETLIST=$(call level_netlist,mlse_detector) \
+	  TOP_SPEF=$(call level_spef,$(BANK_LEVEL),$(1)) PARTITION_SPEF=$(call level_spef,mlse_detector,$(1)) \
+	  PARASITICS="top $(call parasitics_kind,$(BANK_LEVEL)), partition $(call parasitics_kind,mlse_detector)" \
+	  PROPAGATED_CLOCKS=$(if $(call level_routed,$(BANK_LEVEL)),1,0) \
+	  SDC_FILE=constraints/$(BANK_SDC)_$(2).sdc FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).txt \
 	  $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
 	  || { grep "^$(1) $(2)\|rror" $(FLAT_DIR)/$(1)_$(2).log; echo "flat timing: $(1) $(2) failed"; exit 1; }
 	grep "^$(1) $(2)" $(FLAT_DIR)/$(1)_$(2).txt
@@ -90,7 +93,7 @@ $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat
 flat-timing:
 	@status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(FLAT_SESSIONS) || status=$$?; \
 	grep -h " FAIL\| ps TNS" $(addprefix $(FLAT_DIR)/,$(addsuffix .txt,$(subst -,_,$(patsubst flat-%,%,$(FLAT_SESSIONS))))) 2>/dev/null || true; \
-	echo "flat timing: top $(call parasitics_kind,mlse_bank), partition $(call parasitics_kind,mlse_detector), status $$status"; \
+	echo "flat timing: top $(call parasitics_kind,$(BANK_LEVEL)), partition $(call parasitics_kind,mlse_detector), status $$status"; \
 	exit $$status
 
 .PHONY: own-checks
@@ -102,3 +105,15 @@ own-checks: scan-check reset-check flat-timing
 own-checks-selftest: | $(call level_netlist,mlse_bank) $(call level_netlist,mlse_detector)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-slow-func || true
 	$(PYTHON) scripts/checks_selftest.py --simulator "$(SIM)" --router "$(PNR)" --checks-dir $(CHECKS_DIR)
+
+# Floorplan, pins and scan chains of a routed top revision, from its routed DEF and its own
+# layout settings
+FLOORPLAN_ROUTED = $(CHECKS_DIR)/floorplan_$(BANK_LEVEL)
+
+.PHONY: floorplan-check-bank
+floorplan-check-bank: | build/$(BANK_LEVEL)/final.def
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/check_floorplan.py --def build/$(BANK_LEVEL)/final.def --settings flow/$(BANK_LEVEL)/settings.tcl \
+	  --limits signoff/mlse_bank.limits.toml $(addprefix --lef ,$(KIT_LEFS) $(LEFS_mlse_bank)) \
+	  --json $(FLOORPLAN_ROUTED).json > $(FLOORPLAN_ROUTED).txt || { grep "^FAIL" $(FLOORPLAN_ROUTED).txt; tail -n 1 $(FLOORPLAN_ROUTED).txt; exit 1; }
+	tail -n 1 $(FLOORPLAN_ROUTED).txt

@@ -1,0 +1,38 @@
+# Detector bank top, ECO revision: the base settings, with the decision pins on the east edge
+
+source [file join [file dirname [file normalize [info script]]] .. mlse_bank settings.tcl]
+
+# Pins
+# The decision buses leave on the east edge, on the horizontal pin layer of
+# the west edge. Each far collection stage sits on the core's south edge, so
+# a bus can pass the stages east of its own only on their north side. The
+# bus of partition 0, whose stage is farthest west, thus runs northmost, and
+# partition 7's, nearest the edge, southmost. The pins follow that order
+# from the south-east corner northward, so that no two buses cross.
+set pins_below_partition {}
+set pins_south {}
+set pins_east {dec_*}
+set pin_order_east {
+  dec_valid_7 dec_symbols_7* dec_valid_6 dec_symbols_6* dec_valid_5 dec_symbols_5*
+  dec_valid_4 dec_symbols_4* dec_valid_3 dec_symbols_3* dec_valid_2 dec_symbols_2*
+  dec_valid_1 dec_symbols_1* dec_valid_0 dec_symbols_0*
+}
+# The first pin sits on the core's south edge. Pins are three M4 tracks
+# apart, so 136 pins span 19.5 um: 12 um of the south strip and the rest
+# beside partition 7.
+set east_pin_first_y 1.08
+set east_pin_pitch_tracks 3
+
+# Repair
+# Only the nets from each far collection stage to its ports, and the
+# repeaters behind the estimate inputs, are repaired. Every other cell and
+# net, the clock tree included, is held as routed.
+set eco_ports {dec_*}
+set eco_cell_limit 2000
+set eco_inputs {est_valid est_subcarrier* est_power*}
+# At half the period the estimate inputs had 13 ps of setup at SS in the
+# flow, behind hold buffers that left them 71 ps of hold at FF, and flat
+# timing, whose mean clock arrival counts the partitions' own registers,
+# read them 15 ps worse. Their repair aims 40 ps inside the clock. The
+# sample inputs keep more than 80 ps and stay as they are.
+set eco_setup_margin 40
