@@ -124,3 +124,54 @@ Second review
        first top run counted the partitions at 0 W (5.44 mW for the whole die), because a timing view carries no
        power; with the setting the drop analysis reads 274 mW and 0.60%.
      - top sign-off runs signoff-1 and signoff-3, drop check
+
+Layout review
+-------------
+
+The third review read the signed-off layout, its sign-off configuration and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Four of 30 drawn mutants survive at the partition (2, 20, 21, 26) and two at the top (5, 8), with three
+       and two more among the control mutants. Each is a gap in the testbench, and an argument that no port
+       sees it proves nothing.
+     - moderate
+     - Top mutant 8 and partition control mutant 91 are caught by stronger checks in ``reset_fabric`` and
+       ``reset_both``. Partition mutants 21 and 26 are proved equal to the RTL by the equivalence checker on a
+       unit of partition modules. Seven (partition 2, 20, 94, 105; top 5, 90, 103) stay open survivors with
+       their arguments, because their proof attempts ended without an answer.
+     - ``make mutant-proofs`` and ``mutant-proofs-selftest``; the bench report (``doc/testbench.rst``,
+       Mutants); sign-off mutants check
+   * - L2
+     - The floorplan check's top scan hop bar had been raised from 180 um to 200 um after a resynthesis moved
+       two end flops, so the bar followed the last run. The settings also said the shift path is timed at the
+       mission clock, which the review doubted with ``scan_en`` held at 0.
+     - minor
+     - The stitch draws each partition's approach before the transit flops, and the bar is back at 180 um
+       (longest hop 165.4 um). The plan derives both bars from the chain plan's geometry. The kit's scan flop
+       keeps its SI arcs without a condition on SE, so the hops are timed in func mode too: signoff-4 lists
+       the 180.0 um hop into ``u_detector_2/scan_in[0]`` at +0.556 ns in func at SS. The comments now say what
+       is timed (both modes at SS and FF, with slew and load limits) and what the bar is for.
+     - ``runs/place-6_top_scan_hops.rst``; floorplan check, failing at 180 um on the old stitch
+   * - L3
+     - The partition's port entry had no ``modes``, so in scan shift the 50% split bound against whatever
+       clock the shift constraints give a port.
+     - minor
+     - One entry for each mode, both at 50%. The partition has the single clock ``clk``, at 1.176 ns in func
+       and 10 ns in shift, and sign-off judges each mode's input and output delays at three corners.
+     - partition timing run ``--only timing -v`` (input_delay/func and input_delay/shift hold at 3 corners)
+   * - L4
+     - The README had no row for size against the specification's about 205,000 placed cells and 32 SRAMs.
+     - minor
+     - A size row counts placed standard cells without fillers and taps at each level and for the bank. The
+       partition is larger than its estimate at six engines, and the top's own logic smaller; nothing was
+       added to reach an estimate.
+     - ``make cell-count`` (``scripts/count_cells.py``) in the clean sign-off run

@@ -1,5 +1,5 @@
 signoff-1 and signoff-2: first whole sign-off of the partition
-=============================================================
+===============================================================
 
 Signoff-1 judged the first routed partition (route-2). Layout, timing, LVS and the drop passed,
 and four checks failed:
