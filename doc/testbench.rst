@@ -150,7 +150,9 @@ Unit             Modules                                           Free inputs
 ================ ================================================= ====================================
 
 A proof that ends without an answer is no proof, and the mutant stays open. ``make mutant-proofs-open`` repeats
-those attempts. ``make mutant-proofs-selftest`` runs the bad input, the partition's mutant 17 (the odd
+those attempts, and fails (exit 2, "mutant proofs NOT PASSED") while any of them stays undecided, so that its
+output is never read as a pass. Run with ``MUTANT_WALL=20`` on the partition's mutant 20 it printed ``OPEN
+mlse_detector-20`` and exited 2. ``make mutant-proofs-selftest`` runs the bad input, the partition's mutant 17 (the odd
 sequencer's ``last_engine`` inverted, which the bench catches), and passes only if the checker finds the
 difference.
 
@@ -262,6 +264,13 @@ of the open attempts from ``scripts/mutant_proofs.py --mutant KEY`` with ``MUTAN
        9 words after word 40, the last word 0, and with passes back to back word 0 is done by step
        72. The attempt on the ``sample`` unit ended without an answer after 413 s.
      - survives mut_mlse_bank; ``make mutant-proofs-open``
+
+Four of the open attempts were repeated with a budget five times as long, ``THREADS=2 MUTANT_WALL=3000
+scripts/mutant_proofs.py --mutant KEY``, each in a build folder of its own. Each again ended INCONCLUSIVE (exit
+2): the partition's 2 after 2,269 s, 20 after 1,656 s and 105 after 1,918 s, and the top's 103 after 1,848 s.
+The checker's message was in each case that it found no relation between the two designs' registers, so a still
+longer budget is not expected to decide them; an invariant that the checker could use would have to carry the
+arguments above, which span a whole pass. The partition's 94 and the top's 5 were not repeated.
 
 Of the eleven, two are now caught, two are proved equivalent and seven stay open. The sign-off command's own
 figures count the proved ones as survivors, because it does not read these proofs:

@@ -280,19 +280,37 @@ def main():
         chosen = [mutant for mutant in MUTANTS if mutant.expect in wanted]
 
     failures = []
+    undecided = []
+    proved_open = []
     for mutant in chosen:
         result = prove(mutant, build)
         wanted = "DIFFERS" if mutant.expect == "differs" else "PROVED"
-        if result != wanted and not (mutant.expect == "open" and result == "UNDECIDED"):
+        if mutant.expect == "open" and result == "UNDECIDED":
+            undecided.append(mutant.key)
+        elif mutant.expect == "open" and result == "PROVED":
+            proved_open.append(mutant.key)
+        elif result != wanted:
             failures.append(f"{mutant.key}: {result}, expected {wanted}")
 
     for failure in failures:
         print(f"FAIL {failure}")
+    for key in undecided:
+        print(f"OPEN {key}: no answer, so it stays an open survivor")
+    for key in proved_open:
+        print(f"NEW PROOF {key}: proved, but still listed as open in this script")
     if arguments.selftest:
         print("selftest " + ("FAIL" if failures else "PASS: the bad input was not proved"))
-    else:
-        print("mutant proofs " + ("FAIL" if failures else f"PASS: {len(chosen)} run"))
-    return 1 if failures else 0
+        return 1 if failures else 0
+    if failures:
+        print("mutant proofs FAIL")
+        return 1
+    if undecided or proved_open:
+        # An attempt without an answer is no pass: the target fails and names what stays open.
+        print(f"mutant proofs NOT PASSED: {len(chosen) - len(undecided) - len(proved_open)} as expected, "
+              f"{len(undecided)} undecided, {len(proved_open)} newly proved")
+        return 2
+    print(f"mutant proofs PASS: {len(chosen)} run")
+    return 0
 
 
 if __name__ == "__main__":

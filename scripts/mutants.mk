@@ -1,7 +1,7 @@
 # Equivalence proofs for the surviving mutants that no port can see (testbench description, Mutants)
 #
 #   make mutant-proofs            the proofs that are claimed; fails unless every one proves
-#   make mutant-proofs-open       also the attempts that ended without an answer
+#   make mutant-proofs-open       also the attempts that ended without an answer; fails while one stays undecided
 #   make mutant-proofs-selftest   a mutant that the bench catches must not prove
 
 MUTANT_PROOFS_DIR ?= build/mutants/proofs
