@@ -155,27 +155,42 @@ def flat_tests(args, build):
     if entry is None:
         print("selftest: the worst crossing path of the clean slow func report does not enter a partition")
         return [False]
-    driver = points[entry - 1].split("/")[0]
     netlist = level_netlist("mlse_bank").read_text()
-    match = re.search(r"\s\\?" + re.escape(driver) + r"\s*\([^;]*?\.Y\(([^)]*)\)", netlist)
-    if not match:
-        print(f"selftest: cannot find the output net of {driver}")
-        return [False]
-    net = match.group(1)
     text = top_spef.read_text()
-    index = re.search(r"^\*(\d+) " + re.escape(net) + r"$", text, re.M)
-    if not index:
-        print(f"selftest: {net} is not in {top_spef}")
-        return [False]
-    start = text.index(f"*D_NET *{index.group(1)} ")
-    end = text.index("*END", start) + len("*END\n")
 
-    # the net's parasitics missing
+    def net_block(driver):
+        """Start and end of the top SPEF's *D_NET of the net that the top cell driver drives, or None."""
+        match = re.search(r"\s\\?" + re.escape(driver) + r"\s*\([^;]*?\.Y\(([^)]*)\)", netlist)
+        if not match:
+            print(f"selftest: cannot find the output net of {driver}")
+            return None
+        net = match.group(1)
+        index = re.search(r"^\*(\d+) " + re.escape(net) + r"$", text, re.M)
+        if not index:
+            print(f"selftest: {net} is not in {top_spef}")
+            return None
+        start = text.index(f"*D_NET *{index.group(1)} ")
+        return start, text.index("*END", start) + len("*END\n")
+
+    # the parasitics of the net that enters the partition missing
+    entering = net_block(points[entry - 1].split("/")[0])
+    if entering is None:
+        return [False]
+    start, end = entering
     dropped = build / "top_net_dropped.spef"
     dropped.write_text(text[:start] + text[end:])
     results.append(expect_failure("flat net without parasitics", session("dropped", dropped), "loaded nets without parasitics"))
 
-    # the same net fifty times heavier, which slows a crossing path
+    # A net one stage before it, wholly in the top, fifty times heavier, which slows the crossing path. The
+    # entering net itself won't do: in the flat view the partition's SPEF, read under the instance's path,
+    # annotates it last.
+    if entry < 2 or points[entry - 2].startswith("u_detector_"):
+        print("selftest: the worst crossing path has no top net before the one that enters the partition")
+        return results + [False]
+    upstream = net_block(points[entry - 2].split("/")[0])
+    if upstream is None:
+        return results + [False]
+    start, end = upstream
     block = []
     section = None
     for line in text[start:end].split("\n"):
