@@ -53,7 +53,12 @@ $(ECO_DIR)/east.png: $(ECO_DIR)/final.def flow/mlse_bank_eco/picture_east.tcl
 	  > $(ECO_DIR)/picture_east.log 2>&1 || { tail -n 20 $(ECO_DIR)/picture_east.log; exit 1; }
 	test -s $@
 
-.PHONY: eco-bank final-eco signoff-eco own-checks-eco
+# The committed picture of the east end is a copy of the ECO's own (make images-eco)
+doc/images/mlse_bank_eco_east.png: $(ECO_DIR)/east.png
+	cp $< $@
+
+.PHONY: eco-bank final-eco signoff-eco own-checks-eco images-eco
+images-eco: doc/images/mlse_bank_eco_east.png
 eco-bank: $(ECO_DIR)/final.odb
 final-eco: eco-bank $(ECO_DIR)/final.gds $(ECO_CLOCK_REPORTS) $(ECO_DIR)/final.ports.txt $(ECO_DIR)/east.png
 

@@ -33,3 +33,4 @@ eco-3,2026-12-23,mlse_bank_eco,GDS,0.000,0.000,0.011,0,0,,3453f3d (edited),980 c
 signoff-5,2026-12-23,both,sign-off,0.066/0.175,0.000,0.012/0.011,,0,11759/129074,921b20b,clean checkout: SIGNOFF PASS at both levels; own checks pass; flat-timing self-test missed a top net entering a partition (fixed)
 signoff-1,2026-12-23,mlse_bank_eco,sign-off,0.045,0.000,0.011,0,0,129074,3453f3d (edited),SIGNOFF FAIL: 26 pass; frozen and goals pass (980 cells); bench/coverage/mutants/gatesim fail on reset_both with the working tree's uncommitted testbench (pass on the committed one); record has no rows yet
 signoff-2,2026-12-23,mlse_bank_eco,sign-off,0.045,0.000,0.011,0,0,129074,3453f3d (edited),SIGNOFF PASS: 30 checks with levels (--record); frozen logic/clock_tree/outline/ports unchanged; 980 cells of 2000; decisions +0.185 ns at worst; drop 0.60% at 274 mW; mutants 29/30 and 18/20
+signoff-6,2026-12-23,all three,sign-off,0.066/0.137/0.045,0.000,0.012/0.011/0.011,,0,11759/129074/129074,02c90bf,release run from a clean checkout: SIGNOFF PASS at mlse_detector (28) mlse_bank (29) and mlse_bank_eco (30; 980 cells of 2000); own checks pass; own-check self-test missed the slowed crossing net (fixed in 0417bdd and re-run: 6 of 6)

@@ -2,19 +2,19 @@ name,figure,value
 mlse_bank,bench_cycles,2990
 mlse_bank,bench_decisions_per_cycle,4.8
 mlse_bank,bench_latency_cycles,246
-mlse_bank,cell_area_um2,1495.66
+mlse_bank,cell_area_um2,1486.4
 mlse_bank,core_area_um2,126825
 mlse_bank,die_area_um2,129074
 mlse_bank,excepted_endpoints,1420
 mlse_bank,exceptions,16
-mlse_bank,hold_slack_ns,0.01141
+mlse_bank,hold_slack_ns,0.011103
 mlse_bank,max_delays_ns,1.176
 mlse_bank,period_ns,1.176
-mlse_bank,power_mw,273.978
-mlse_bank,setup_slack_ns,0.174813
+mlse_bank,power_mw,273.958
+mlse_bank,setup_slack_ns,0.136658
 mlse_bank,synth_cells,4815
 mlse_bank,timed_endpoints,8938
-mlse_bank,wire_length_um,145012
+mlse_bank,wire_length_um,146477
 mlse_bank_eco,bench_cycles,2990
 mlse_bank_eco,bench_decisions_per_cycle,4.8
 mlse_bank_eco,bench_latency_cycles,246
