@@ -149,7 +149,7 @@ The third review read the signed-off layout, its sign-off configuration and the 
        unit of partition modules. Seven (partition 2, 20, 94, 105; top 5, 90, 103) stay open survivors with
        their arguments, because their proof attempts ended without an answer.
      - ``make mutant-proofs`` and ``mutant-proofs-selftest``; the bench report (``doc/testbench.rst``,
-       Mutants); sign-off mutants check
+       Mutants); sign-off mutants check in signoff-6
    * - L2
      - The floorplan check's top scan hop bar had been raised from 180 um to 200 um after a resynthesis moved
        two end flops, so the bar followed the last run. The settings also said the shift path is timed at the
@@ -174,4 +174,5 @@ The third review read the signed-off layout, its sign-off configuration and the 
      - A size row counts placed standard cells without fillers and taps at each level and for the bank. The
        partition is larger than its estimate at six engines, and the top's own logic smaller; nothing was
        added to reach an estimate.
-     - ``make cell-count`` (``scripts/count_cells.py``) in the clean sign-off run
+     - ``make cell-count`` (``scripts/count_cells.py``) in signoff-6: partition 32,471, top 11,844, bank
+       271,612 placed standard cells and 32 SRAMs; README, size table

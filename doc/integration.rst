@@ -7,17 +7,18 @@ the target unit and the crossings in a 30 um block at the west end. The chip see
 contains the partitions, and its LEF and timing views cover them. The partition's own views are handed off as
 well, for flat timing across the hierarchy.
 
-There are two revisions of the top. The base revision is signed off. The ECO revision moves the decision pins
+There are two revisions of the top, both signed off. The ECO revision moves the decision pins
 to the east edge and widens three port budgets, and keeps the partitions and the clock tree as they are.
 
 ============ ======================= ============================== ===========================================
 Revision     Top layout              Constraints                    Sign-off
 ============ ======================= ============================== ===========================================
-base         ``build/mlse_bank``     ``mlse_bank_{func,shift}``     top signoff-4 (84f3143), SIGNOFF PASS
-eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` *ECO sign-off: to be filled in after its run*
+base         ``build/mlse_bank``     ``mlse_bank_{func,shift}``     signoff-6 (02c90bf), SIGNOFF PASS
+eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` signoff-6 (02c90bf), SIGNOFF PASS
 ============ ======================= ============================== ===========================================
 
-The partition is the same in both, signed off by its run signoff-3 (56fde97). Constraint names are those of
+The partition is the same in both, signed off in the same run, signoff-6 (02c90bf), which built all three
+levels from a clean checkout (``runs/signoff-6_release_run.rst``). Constraint names are those of
 ``constraints/*.sdc``.
 
 Pins
@@ -110,14 +111,15 @@ partition's clock pin on its south edge. ``hclk`` has an ordinary tree inside th
 
 The port budgets count from the mean clock arrival at the bank's own registers, not from the pin. The chip's
 tree must therefore treat each clock pin as a sink with that insertion delay, so that the registers on both
-sides of a port see the clock together. The top's timing views carry it as a clock tree path. Top signoff-4
-measured these mean arrivals:
+sides of a port see the clock together. The top's timing views carry it as a clock tree path. Signoff-6
+measured these mean arrivals at the base revision (the ECO revision's ``clk`` arrivals are 0.643, 0.521 and
+0.450 ns, its ``hclk`` arrivals the same):
 
 ======== ========= ========= =========
 Clock    SS        TT        FF
 ======== ========= ========= =========
-``clk``  0.637 ns  0.515 ns  0.444 ns
-``hclk`` 0.119 ns  0.091 ns  0.075 ns
+``clk``  0.641 ns  0.520 ns  0.449 ns
+``hclk`` 0.124 ns  0.093 ns  0.077 ns
 ======== ========= ========= =========
 
 Resets
@@ -161,11 +163,11 @@ every M7 strap, so the chip grid's own drop from the bumps to M7 comes on top of
 ================================ ========================== =========================================
 Figure                           Value                      Run
 ================================ ========================== =========================================
-bank power, workload at TT       274 mW                     top signoff-4
-of which partitions              8 x 33.56 mW               top signoff-4 (the configuration's figure)
-partition power, its own run     33.58 mW                   partition signoff-3
-static drop, top                 0.60% (VDD), 0.59% (VSS)   top signoff-4
-static drop, partition           0.61% (VDD), 0.59% (VSS)   partition signoff-3
+bank power, workload at TT       274.0 mW (ECO 274.0 mW)    signoff-6
+of which partitions              8 x 33.56 mW               signoff-6 (the configuration's figure)
+partition power, its own run     33.58 mW                   signoff-6
+static drop, top                 0.60% (VDD), 0.59% (VSS)   signoff-6, both revisions
+static drop, partition           0.61% (VDD), 0.59% (VSS)   signoff-6
 ================================ ========================== =========================================
 
 At 274 mW the bank draws about 390 mA. The power is an estimate. The SRAM has a typical view only, and each
@@ -215,7 +217,7 @@ of input slews. It carries no power. Paths into the SRAMs rest on the SRAM's typ
 the 5% that the library cells get.
 
 For flat timing across the hierarchy, read both netlists and link the top, then read the top's SPEF and each
-partition's with ``read_spef -path u_detector_P``. ``make flat-timing`` does this for the base revision.
+partition's with ``read_spef -path u_detector_P``. ``make flat-timing`` does this for the base revision, and ``make own-checks-eco`` for the ECO revision.
 
 The ECO revision
 ----------------
@@ -225,8 +227,26 @@ widens the sample, estimate and decision budgets to 50%, with buffers as the onl
 provisions"). No flop is added, the partitions keep their GDS, LEF, views and netlist, and the top's clock tree
 is frozen. The AHB-Lite and scan budgets stay as in the base.
 
-*ECO figures (setup and hold slack at SS and FF, drop, power, instances changed): to be filled in from the ECO's
-sign-off run.*
+Sign-off figures of the two revisions, both from signoff-6 (02c90bf):
+
+====================================== ===================== =====================
+Figure                                 base                  eco
+====================================== ===================== =====================
+setup slack, func, SS                  +0.137 ns             +0.045 ns
+worst setup path                       ``scan_in[6]`` in     ``est_power[8]`` in
+decision outputs, setup at SS          +0.218 ns (40%)       +0.185 ns (50%)
+hold slack, SS / FF                    +0.027 / +0.011 ns    +0.032 / +0.011 ns
+static drop, VDD / VSS                 0.60% / 0.59%         0.60% / 0.59%
+power, workload at TT                  273.96 mW             274.03 mW
+placed standard cells of the top       11,844                11,584
+instances added / moved / resized      --                    392 / 274 / 314 (980 of 2,000)
+instances removed                      --                    652 (repeaters of the old paths)
+clock tree, logic, outline, ports      --                    0 changes each (frozen check)
+flat timing, setup / hold              +47.4 / +12.2 ps      +32.8 / +10.9 ps
+====================================== ===================== =====================
+
+The ECO's run record (``runs/eco-1_east_decisions.rst``) gives each partition's decision slack before and after
+the change and the congestion at the east end; its picture is ``doc/images/mlse_bank_eco_east.png``.
 
 What ``make handoff`` produces
 ------------------------------
@@ -269,14 +289,14 @@ missing layout files) and fails unless each is refused.
 What is not covered
 -------------------
 
-* The rule deck samples windows of each die: 273 of the top's 1,365 windows in top signoff-4 and 36 of the
-  partition's 120 in partition signoff-3. Windows outside that draw are unchecked.
+* The rule deck samples windows of each die: 273 of the top's 1,365 windows at each revision and 36 of the
+  partition's 120, in signoff-6. Windows outside that draw are unchecked.
 * The SRAM (``fakeram7_128x64``) has no layout. Its cells are empty in both GDS files and were judged by their
   LEF pins, so the chip must merge a real SRAM layout before tape-out.
 * Power, drop and every path into an SRAM rest on the SRAM's typical view.
 * Sign-off times the top with the partition's Liberty views. It does not judge flat timing across the
   hierarchy, the partition's views against its layout, or whether the two levels' budgets agree. The project's
-  own flat timing check (``make flat-timing``) covers the first for the base revision.
+  own flat timing check (``make flat-timing``) covers the first for both revisions.
 * The eight constant outputs have no timing arc in the top's views, so a timer reports them as unconstrained.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
 * ASAP7 has one set of extraction rules, so the SS, TT and FF parasitics are the same file under three names.

@@ -288,3 +288,9 @@ bench runs, simulator   2.3 s        2.9 s      2.9 s        3.7 s
 
 With the two proofs, 28 of 30 of the partition's drawn mutants are caught or proved equal, and 18 of 20 of its
 control mutants.
+
+The release run signoff-6 (commit 02c90bf, ``runs/signoff-6_release_run.rst``) drew the same mutants and listed
+the same survivors: partition 2, 20, 21, 26, 94 and 105, and top 5, 90 and 103. Its figures are 26 of 30 and 18
+of 20 at the partition (86.7% and 90.0%), 29 of 30 and 18 of 20 at the top and at the ECO revision (96.7% and
+90.0%), with 99.5% of lines and branches covered at the partition and 99.7% at the top. Its ``make
+mutant-proofs`` proved 21 and 26 again, and its self-test did not prove the bad input.
