@@ -123,7 +123,8 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 in control logic at each level. Every survivor
-of the last whole runs (the partition's run signoff-3 and the top's run signoff-4) is listed below. A survivor
+of the whole runs signoff-3 (partition) and signoff-4 (top) is listed below; the release run signoff-6 left the
+same survivors (see the end of this section). A survivor
 is answered by a run that now catches it, by an equivalence proof, or it stays open with the argument for why no
 port can see it.
 
