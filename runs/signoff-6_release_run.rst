@@ -100,3 +100,32 @@ earlier, which lies wholly in the top. ``make own-checks-selftest`` on this run'
 
 with the slowed session at ``crossing endpoints worst -901.3 ps``. The rest of ``make signoff``
 ran past the miss in the first run, so nothing else was run again.
+
+Excerpts
+--------
+
+The ECO revision's worst setup path at SS in func, from the sign-off run's timing report as
+``make handoff`` copied it (``reports/mlse_bank/timing/func/SS/setup.rpt`` of the ECO hand-off; clock
+path cut). The estimate input takes 50% of the period outside and crosses five hold buffers, which
+the base's repair left for hold at FF::
+
+  Startpoint: est_power[8] (input port clocked by clk)
+  Endpoint: u_target_unit.accept_power_q[8]$_DFF_P_
+                                0.5880    1.2747 v input external delay
+       1    3.3548    0.0186    0.0228    1.2993 v input3059/Y (BUFx2_ASAP7_75t_SL)
+       1    0.5828    0.0266    0.0805    1.3798 v hold4276/Y (HB3xp67_ASAP7_75t_R)
+       1    0.8693    0.0312    0.0850    1.4649 v hold4277/Y (HB3xp67_ASAP7_75t_R)
+       1    0.4180    0.0289    0.1055    1.5704 v hold4278/Y (HB4xp67_ASAP7_75t_R)
+       1    0.5758    0.0161    0.0373    1.6077 v hold4554/Y (HB1xp67_ASAP7_75t_R)
+       1    0.5149    0.0201    0.0529    1.6605 v hold7282/Y (HB2xp67_ASAP7_75t_R)
+                                          1.6606   data arrival time
+                                -0.0350    1.7285   clock uncertainty
+                                -0.0229    1.7056   library setup time
+                                           0.0451   slack (MET)
+
+The top's static drop on VDD, the same at both revisions (``reports/mlse_bank/ir/VDD.rpt``)::
+
+  Total power      : 2.74e-01 W
+  Supply voltage   : 7.00e-01 V
+  Worstcase IR drop: 4.18e-03 V
+  Percentage drop  : 0.60 %
