@@ -1,7 +1,10 @@
 # Detector bank top, mission mode (times in ps, loads in fF)
 
+# speed grade: core_period and core_budget
+source constraints/speed_grade.tcl
+
 # core clock
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -33,9 +36,9 @@ source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
 set core_inputs [get_ports {eq_count_* eq_data_* est_valid est_subcarrier* est_power* scan_en test_mode}]
 set core_outputs [get_ports {est_ready dec_valid_* dec_symbols_*}]
-set_input_delay {*}$core_side -max 471 $core_inputs
+set_input_delay {*}$core_side -max [core_budget 40] $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs
-set_output_delay {*}$core_side -max 471 $core_outputs
+set_output_delay {*}$core_side -max [core_budget 40] $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
 # scan ports: 40% of the period of the chain's own clock while scan is off
@@ -54,9 +57,9 @@ foreach port [get_ports scan_out*] {
         lappend core_scan_outputs $port
     }
 }
-set_input_delay {*}$core_side -max 471 $core_scan_inputs
+set_input_delay {*}$core_side -max [core_budget 40] $core_scan_inputs
 set_input_delay {*}$core_side -min 0 $core_scan_inputs
-set_output_delay {*}$core_side -max 471 $core_scan_outputs
+set_output_delay {*}$core_side -max [core_budget 40] $core_scan_outputs
 set_output_delay {*}$core_side -min 0 $core_scan_outputs
 
 # AHB-Lite: half the fabric period
@@ -75,14 +78,14 @@ set_output_delay {*}$fabric_side -min 0 $fabric_scan_outputs
 # clock crossings
 # Every transfer between the two clocks goes through a two-flop synchronizer, with held data that is
 # stable until acknowledged, so only the wire and logic delay is bounded, to one core period.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # The same bound from the fabric side.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # raw resets
 # Both raw resets are asynchronous and reach only reset synchronizers in the two domains,
 # so their delay is bounded to one core period.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n hresetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

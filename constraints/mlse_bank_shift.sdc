@@ -1,5 +1,8 @@
 # Detector bank top, scan shift (times in ps, loads in fF)
 
+# speed grade: core_period and core_budget
+source constraints/speed_grade.tcl
+
 # core clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -76,14 +79,14 @@ set_output_delay {*}$fabric_side -min 0 $fabric_outputs
 # clock crossings
 # Every transfer between the two clocks goes through a two-flop synchronizer, with held data that is
 # stable until acknowledged, so only the wire and logic delay is bounded, to one core period.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # The same bound from the fabric side.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # raw resets
 # Both raw resets are asynchronous and reach only reset synchronizers in the two domains,
 # so their delay is bounded to one core period.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n hresetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -1,7 +1,10 @@
 # Detector partition, mission mode (times in ps, loads in fF)
 
+# speed grade: core_period and core_budget
+source constraints/speed_grade.tcl
+
 # core clock
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -31,7 +34,7 @@ if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set data_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 588 $data_inputs
+set_input_delay {*}$outside -max [core_budget 50] $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 588 [all_outputs]
+set_output_delay {*}$outside -max [core_budget 50] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
