@@ -5,14 +5,30 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 
+# Speed grade of the core clock: 850 (release 1.0) or 950 MHz (release 1.1). The constraints read
+# it from MLSE_GRADE (constraints/speed_grade.tcl). Each grade builds in a folder of its own, and its
+# sign-off configurations carry the grade's suffix; release 1.0's names and folders are unchanged.
+GRADES := 850 950
+GRADE ?= 850
+ifeq ($(GRADE),850)
+BUILD := build
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),950)
+BUILD := build/grade_950
+GRADE_SUFFIX := _950
+else
+$(error GRADE is one of $(GRADES), not $(GRADE))
+endif
+export MLSE_GRADE := $(GRADE)
+GRADE_TCL := constraints/speed_grade.tcl
+LAYOUT_ROOT := $(BUILD)
+
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 -include flow/eco.mk
 -include flow/handoff.mk
 include scripts/mutants.mk
-
-BUILD := build
 
 # RTL sources, as the design descriptions list them
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -32,7 +48,7 @@ help:
 synth-detector: $(BUILD)/mlse_detector/synth.v
 synth-bank: $(BUILD)/mlse_bank/synth.v
 
-$(BUILD)/mlse_detector/synth.v: $(DETECTOR_FILES) constraints/mlse_detector_func.sdc $(SYNTH_SCRIPT)
+$(BUILD)/mlse_detector/synth.v: $(DETECTOR_FILES) constraints/mlse_detector_func.sdc $(GRADE_TCL) $(SYNTH_SCRIPT)
 	@test -n "$(DETECTOR_FILES)" || { echo "no RTL listed in designs/mlse_detector.json"; exit 1; }
 	mkdir -p $(@D)
 	rm -f $@
@@ -44,7 +60,7 @@ $(BUILD)/mlse_detector/synth.v: $(DETECTOR_FILES) constraints/mlse_detector_func
 # the partition's slow view once the layout has written it and by guessed pin times before that.
 PARTITION_VIEW := $(BUILD)/mlse_detector/mlse_detector_slow.lib
 $(BUILD)/mlse_bank/synth.v: SYNTH_ALLOW = $(if $(wildcard $(PARTITION_VIEW)),$(SYNTH_ALLOW_BOX_VIEW),$(SYNTH_ALLOW_BOX_TIMES))
-$(BUILD)/mlse_bank/synth.v: $(BANK_FILES) constraints/mlse_bank_func.sdc $(SYNTH_SCRIPT) $(wildcard $(PARTITION_VIEW))
+$(BUILD)/mlse_bank/synth.v: $(BANK_FILES) constraints/mlse_bank_func.sdc $(GRADE_TCL) $(SYNTH_SCRIPT) $(wildcard $(PARTITION_VIEW))
 	@test -n "$(BANK_FILES)" || { echo "no RTL listed in designs/mlse_bank.json"; exit 1; }
 	mkdir -p $(@D)
 	rm -f $@
@@ -71,38 +87,61 @@ lock:
 	signoff lock
 
 design:
-	signoff run signoff/mlse_detector.toml --only lock,design --out $(BUILD)/signoff/design_mlse_detector
-	signoff run signoff/mlse_bank.toml --only lock,design --out $(BUILD)/signoff/design_mlse_bank
+	signoff run signoff/mlse_detector$(GRADE_SUFFIX).toml --only lock,design --out $(BUILD)/signoff/design_mlse_detector$(GRADE_SUFFIX)
+	signoff run signoff/mlse_bank$(GRADE_SUFFIX).toml --only lock,design --out $(BUILD)/signoff/design_mlse_bank$(GRADE_SUFFIX)
 
 early-detector: $(EARLY_DETECTOR)
-	signoff run signoff/mlse_detector.toml --early $(EARLY_DETECTOR) --out $(BUILD)/signoff/early_mlse_detector
+	signoff run signoff/mlse_detector$(GRADE_SUFFIX).toml --early $(EARLY_DETECTOR) --out $(BUILD)/signoff/early_mlse_detector$(GRADE_SUFFIX)
 
 early-bank: $(EARLY_BANK)
-	signoff run signoff/mlse_bank.toml --early $(EARLY_BANK) --out $(BUILD)/signoff/early_mlse_bank
+	signoff run signoff/mlse_bank$(GRADE_SUFFIX).toml --early $(EARLY_BANK) --out $(BUILD)/signoff/early_mlse_bank$(GRADE_SUFFIX)
 
 # SIGNOFF_FLAGS=--record writes a whole run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff-detector: final-detector
-	signoff run signoff/mlse_detector.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mlse_detector
+	signoff run signoff/mlse_detector$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mlse_detector$(GRADE_SUFFIX)
 
 # The top's level check needs the partition's whole run first.
 signoff-bank: final-bank
-	signoff run signoff/mlse_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mlse_bank
+	signoff run signoff/mlse_bank$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mlse_bank$(GRADE_SUFFIX)
 
-# Every level from a clean checkout, one whole run at a time, then the own checks
-# A failing step does not stop the later ones, so that one run shows every miss; the target
-# fails at the end if any step failed.
-SIGNOFF_STEPS := signoff-detector signoff-bank signoff-eco cell-count own-checks own-checks-eco \
-  own-checks-selftest selftest mutant-proofs mutant-proofs-selftest handoff handoff-selftest
+# Every level of one speed grade from a clean checkout, one whole run at a time, then the own checks
+# and the hand-off: make signoff-grade GRADE=950. A failing step does not stop the later ones, so
+# that one run shows every miss; the target fails at the end if any step failed. The checks of the
+# RTL and of the project's own checks do not depend on the grade and run with release 1.0's.
+SIGNOFF_STEPS := signoff-detector signoff-bank signoff-eco cell-count own-checks own-checks-eco handoff
+SIGNOFF_ONCE := own-checks-selftest selftest mutant-proofs mutant-proofs-selftest handoff-selftest grade-designs-check
+SIGNOFF_GRADE_STEPS = $(SIGNOFF_STEPS) $(if $(GRADE_SUFFIX),,$(SIGNOFF_ONCE))
 
-signoff:
+.PHONY: signoff-grade
+signoff-grade:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	for step in $(SIGNOFF_GRADE_STEPS); do \
+	  $(MAKE) --no-print-directory GRADE=$(GRADE) $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-grade GRADE=$(GRADE): failed:$$failed"; exit 1; fi; \
+	echo "make signoff-grade GRADE=$(GRADE): every step passed"
+
+# Both speed grades side by side, THREADS each (4 unless given), one log a grade under build/;
+# the target fails if either grade has a failing step.
+.PHONY: signoff
+signoff:
+	@mkdir -p build
+	@pids=""; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade > build/signoff_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do tail -n 1 build/signoff_$$grade.log; done; \
+	exit $$status
+
+# The grade's design descriptions are generated from release 1.0's (scripts/grade_designs.py).
+.PHONY: grade-designs grade-designs-check
+grade-designs:
+	python3 scripts/grade_designs.py
+grade-designs-check:
+	python3 scripts/grade_designs.py --check
 
 # Placed standard cells without fillers and taps, for the size row of the README
 .PHONY: cell-count
@@ -120,12 +159,12 @@ model-check:
 # function checks at both levels; mutants run once the bench passes
 .PHONY: bench mutants
 bench:
-	signoff run signoff/mlse_detector.toml --only lock,design,bench --out $(BUILD)/signoff/bench_mlse_detector
-	signoff run signoff/mlse_bank.toml --only lock,design,bench --out $(BUILD)/signoff/bench_mlse_bank
+	signoff run signoff/mlse_detector$(GRADE_SUFFIX).toml --only lock,design,bench --out $(BUILD)/signoff/bench_mlse_detector$(GRADE_SUFFIX)
+	signoff run signoff/mlse_bank$(GRADE_SUFFIX).toml --only lock,design,bench --out $(BUILD)/signoff/bench_mlse_bank$(GRADE_SUFFIX)
 
 # From RTL freeze on, coverage runs with the mutants.
 mutants:
-	signoff run signoff/mlse_bank.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants_mlse_bank
+	signoff run signoff/mlse_bank$(GRADE_SUFFIX).toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants_mlse_bank$(GRADE_SUFFIX)
 
 # Own checks must fail on a bad input: each is run once on a spoiled copy.
 .PHONY: selftest
@@ -134,7 +173,7 @@ selftest: place-detector
 
 # Continuous integration: function, model, partition flow to routing with its
 # equivalence proof on the placed netlist, early sign-off at both levels, the four-state
-# runs, coverage and mutants.
+# runs, coverage and mutants, and the same early steps for the 950 MHz grade.
 .PHONY: ci
 ci:
 	$(MAKE) model-check
@@ -145,9 +184,24 @@ ci:
 	$(MAKE) views-detector
 	$(MAKE) early-bank
 	$(MAKE) selftest
-	$(MAKE) sim-bench
-	$(MAKE) reset-check
-	$(MAKE) mutants
+	$(MAKE) grade-designs-check
+	@echo "ci: the 950 MHz grade's steps run beside the four-state runs and the mutants, log in $(BUILD)/ci_grade_950.log"
+	@$(MAKE) --no-print-directory ci-grade GRADE=950 > $(BUILD)/ci_grade_950.log 2>&1 & grade=$$!; \
+	status=0; \
+	$(MAKE) sim-bench && $(MAKE) reset-check && $(MAKE) mutants || status=1; \
+	wait $$grade || { tail -n 30 $(BUILD)/ci_grade_950.log; echo "ci: the 950 MHz grade's steps failed"; status=1; }; \
+	grep -h "^SIGNOFF" $(BUILD)/ci_grade_950.log || true; \
+	exit $$status
+
+# The faster grade in CI: its lock and design checks, its partition placed and routed for the
+# views, and its early sign-off at both levels
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) design
+	$(MAKE) place-detector
+	$(MAKE) early-detector EARLY_DETECTOR=$(BUILD)/mlse_detector/5_detail_place.def
+	$(MAKE) views-detector
+	$(MAKE) early-bank
 
 # First-synthesis sizing: the partition at each allowed engine count, from a copy of the
 # package with ENGINES changed. It decided N (see runs/).

@@ -23,7 +23,7 @@ ECO_LINES = "^eco:\|^pins:\|^ports after\|^east crossing\|^\[INFO GRT-90[13][018
   $(foreach file,final.odb final.def final.v,$(ECO_DIR)/$(file))
 
 # Each step saves its database, so a step reruns from the one before it.
-$(ECO_DIR)/eco_1_pins.odb: $(ECO_START) $(SDC_mlse_bank_eco) $(VIEWS_mlse_bank_eco) $(ECO_SCRIPTS)
+$(ECO_DIR)/eco_1_pins.odb: $(ECO_START) $(SDC_mlse_bank_eco) $(GRADE_TCL) $(VIEWS_mlse_bank_eco) $(ECO_SCRIPTS)
 	@rm -f $(@D)/runtime.txt
 	$(call run_stage,mlse_bank_eco,eco_1_pins,flow/mlse_bank_eco/eco.tcl,ECO_STEP=pins ECO_START=$(ECO_START))
 	@grep -h $(ECO_LINES) $(@D)/eco_1_pins.log || true
@@ -63,11 +63,11 @@ eco-bank: $(ECO_DIR)/final.odb
 final-eco: eco-bank $(ECO_DIR)/final.gds $(ECO_CLOCK_REPORTS) $(ECO_DIR)/final.ports.txt $(ECO_DIR)/east.png
 
 signoff-eco: final-eco
-	signoff run signoff/mlse_bank_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mlse_bank_eco
+	signoff run signoff/mlse_bank_eco$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mlse_bank_eco$(GRADE_SUFFIX)
 
 # Floorplan, scan shift, flat timing and equivalence on the ECO layout, in a folder of their own
 own-checks-eco:
-	$(MAKE) -k --no-print-directory CHECKS_DIR=build/checks_eco BANK_LEVEL=mlse_bank_eco BANK_SDC=mlse_bank_eco \
+	$(MAKE) -k --no-print-directory CHECKS_DIR=$(LAYOUT_ROOT)/checks_eco BANK_LEVEL=mlse_bank_eco BANK_SDC=mlse_bank_eco \
 	  floorplan-check-bank scan-check-bank flat-timing equiv-eco
 
 # The ECO's netlist against the unchanged RTL, with the partition compared at its pins. The

@@ -5,8 +5,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_ROOT ?= build
 PYTHON ?= python3
 
-NETLIST_mlse_detector ?= build/mlse_detector/synth.v
-NETLIST_mlse_bank ?= build/mlse_bank/synth.v
+NETLIST_mlse_detector ?= $(LAYOUT_ROOT)/mlse_detector/synth.v
+NETLIST_mlse_bank ?= $(LAYOUT_ROOT)/mlse_bank/synth.v
 SDC_mlse_detector ?= constraints/mlse_detector_func.sdc
 SDC_mlse_bank ?= constraints/mlse_bank_func.sdc
 
@@ -50,7 +50,7 @@ LAYOUT_STAGES := 1_floorplan 2_scan 3_global_place 4_scan_stitch 5_detail_place 
 .SECONDARY: $(foreach level,mlse_detector mlse_bank,$(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_ROOT)/$(level)/$(stage).odb) \
   $(foreach file,final.odb final.def final.v,$(LAYOUT_ROOT)/$(level)/$(file)))
 
-$(LAYOUT_ROOT)/%/1_floorplan.odb: $$(NETLIST_$$*) $$(SDC_$$*) $$(VIEWS_$$*) flow/common.tcl flow/%/settings.tcl flow/%/floorplan.tcl
+$(LAYOUT_ROOT)/%/1_floorplan.odb: $$(NETLIST_$$*) $$(SDC_$$*) $(GRADE_TCL) $$(VIEWS_$$*) flow/common.tcl flow/%/settings.tcl flow/%/floorplan.tcl
 	@rm -f $(@D)/runtime.txt
 	$(call run_stage,$*,1_floorplan,flow/$*/floorplan.tcl)
 
@@ -90,7 +90,7 @@ $(LAYOUT_ROOT)/%/final.gds: $(LAYOUT_ROOT)/%/final.def flow/stream_gds.py $$(GDS
 # Floorplan and scan targets, from the placed DEF
 $(LAYOUT_ROOT)/%/floorplan_check.txt: $(LAYOUT_ROOT)/%/5_detail_place.odb scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --def $(@D)/5_detail_place.def --settings flow/$*/settings.tcl \
-	  --limits signoff/$*.limits.toml $(addprefix --lef ,$(KIT_LEFS) $(LEFS_$*)) \
+	  --limits signoff/$*$(GRADE_SUFFIX).limits.toml $(addprefix --lef ,$(KIT_LEFS) $(LEFS_$*)) \
 	  --json $(@D)/floorplan_check.json > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	tail -n 1 $@

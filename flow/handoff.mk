@@ -1,7 +1,8 @@
 # Hand-off views of both revisions, from each routed top, the partition and their sign-off runs
 # $(PNR), THREADS and the layout variables come from the tools include and flow/flow.mk.
 
-HANDOFF_DIR ?= $(LAYOUT_ROOT)/handoff
+# Each speed grade's hand-off stands in a folder of its own, beside release 1.0's (build/handoff).
+HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)
 HANDOFF_RUNS ?= $(LAYOUT_ROOT)/signoff
 HANDOFF_TOP := mlse_bank
 HANDOFF_PARTITION := mlse_detector
@@ -22,8 +23,8 @@ HANDOFF_SDC_eco = constraints/mlse_bank_eco_$(1).sdc
 HANDOFF_PARTITION_SDC = constraints/mlse_detector_$(1).sdc
 
 handoff_layout = $(LAYOUT_ROOT)/$(HANDOFF_LEVEL_$(1))
-handoff_run = $(HANDOFF_RUNS)/$(HANDOFF_LEVEL_$(1))
-HANDOFF_PARTITION_RUN = $(HANDOFF_RUNS)/$(HANDOFF_PARTITION)
+handoff_run = $(HANDOFF_RUNS)/$(HANDOFF_LEVEL_$(1))$(GRADE_SUFFIX)
+HANDOFF_PARTITION_RUN = $(HANDOFF_RUNS)/$(HANDOFF_PARTITION)$(GRADE_SUFFIX)
 
 # Every file that a revision's folder is made from
 handoff_run_files = $(1)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(corner).spef) \
@@ -74,7 +75,7 @@ $(HANDOFF_DIR)/work/%/inputs.txt: FORCE
 	  if [ -f $$file ]; then stat -c '%n %s %Y' $$file; else echo "handoff $*: $$file is missing" >&2; missing=1; fi; \
 	done > $@.tmp; \
 	if [ $$missing = 1 ]; then rm -f $@.tmp; exit 1; fi
-	@$(PYTHON) flow/handoff/manifest.py --runs-only --layout-root $(LAYOUT_ROOT) \
+	@$(PYTHON) flow/handoff/manifest.py --runs-only --layout-root build \
 	  --top-run $(call handoff_run,$*) --partition-run $(HANDOFF_PARTITION_RUN) || { rm -f $@.tmp; exit 1; }
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 
@@ -166,8 +167,8 @@ $(HANDOFF_DIR)/$(1)/sdc/$(HANDOFF_PARTITION)_$(mode).sdc: $(HANDOFF_DIR)/work/$(
 
 # The index, once every file is in place and the sign-off runs are seen to match them
 $(HANDOFF_DIR)/$(1)/MANIFEST: $(call handoff_files,$(1)) flow/handoff/manifest.py
-	$(PYTHON) flow/handoff/manifest.py --folder $(HANDOFF_DIR)/$(1) --revision $(1) \
-	  --top $(HANDOFF_TOP) --partition $(HANDOFF_PARTITION) --layout-root $(LAYOUT_ROOT) \
+	$(PYTHON) flow/handoff/manifest.py --folder $(HANDOFF_DIR)/$(1) --revision '$(1), $(GRADE) MHz speed grade' \
+	  --top $(HANDOFF_TOP) --partition $(HANDOFF_PARTITION) --layout-root build \
 	  --top-layout $(call handoff_layout,$(1)) --partition-layout $(PARTITION_DIR) \
 	  --top-run $(call handoff_run,$(1)) --partition-run $(HANDOFF_PARTITION_RUN) \
 	  --top-sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(call HANDOFF_SDC_$(1),$(mode))) \

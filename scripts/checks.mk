@@ -1,7 +1,7 @@
 # Own checks beside sign-off: scan shift through every chain, unknown values after reset, flat timing
 # $(SIM), $(PNR) and THREADS come from the tools include.
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(LAYOUT_ROOT)/checks
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -10,7 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # stem of its constraints, so that another revision of the top can be checked alike.
 BANK_LEVEL ?= mlse_bank
 BANK_SDC ?= mlse_bank
-level_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/5_detail_place.v)
+level_netlist = $(firstword $(wildcard $(LAYOUT_ROOT)/$(1)/final.v) $(LAYOUT_ROOT)/$(1)/5_detail_place.v)
 
 # scan shift
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -56,16 +56,16 @@ FLAT_DIR := $(CHECKS_DIR)/flat
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
 FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-$(corner)-$(mode)))
-level_routed = $(wildcard build/$(1)/final.v)
-level_spef = $(if $(call level_routed,$(1)),$(firstword $(wildcard build/$(1)/$(1)_$(2).spef) build/$(1)/final.spef),$(FLAT_DIR)/$(1)_estimated.spef)
+level_routed = $(wildcard $(LAYOUT_ROOT)/$(1)/final.v)
+level_spef = $(if $(call level_routed,$(1)),$(firstword $(wildcard $(LAYOUT_ROOT)/$(1)/$(1)_$(2).spef) $(LAYOUT_ROOT)/$(1)/final.spef),$(FLAT_DIR)/$(1)_estimated.spef)
 parasitics_kind = $(if $(call level_routed,$(1)),extracted,estimated)
 estimate_target = $(if $(call level_routed,$(1)),,flat-estimate-$(1))
 
 .PHONY: flat-estimate-mlse_detector flat-estimate-mlse_bank
-flat-estimate-mlse_detector flat-estimate-mlse_bank: flat-estimate-%: | build/%/5_detail_place.odb
+flat-estimate-mlse_detector flat-estimate-mlse_bank: flat-estimate-%: | $(LAYOUT_ROOT)/%/5_detail_place.odb
 	@mkdir -p $(FLAT_DIR)
-	LEVEL_DB=build/$*/5_detail_place.odb SPEF_FILE=$(FLAT_DIR)/$*_estimated.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  ADDITIONAL_LIBS="$(if $(filter mlse_bank,$*),$(wildcard build/mlse_detector/mlse_detector_slow.lib))" \
+	LEVEL_DB=$(LAYOUT_ROOT)/$*/5_detail_place.odb SPEF_FILE=$(FLAT_DIR)/$*_estimated.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ADDITIONAL_LIBS="$(if $(filter mlse_bank,$*),$(wildcard $(LAYOUT_ROOT)/mlse_detector/mlse_detector_slow.lib))" \
 	  $(PNR) scripts/estimate_parasitics.tcl > $(FLAT_DIR)/$*_estimate.log 2>&1 \
 	  || { tail -n 20 $(FLAT_DIR)/$*_estimate.log; rm -f $(FLAT_DIR)/$*_estimated.spef; exit 1; }
 
@@ -111,9 +111,9 @@ own-checks-selftest: | $(call level_netlist,mlse_bank) $(call level_netlist,mlse
 FLOORPLAN_ROUTED = $(CHECKS_DIR)/floorplan_$(BANK_LEVEL)
 
 .PHONY: floorplan-check-bank
-floorplan-check-bank: | build/$(BANK_LEVEL)/final.def
+floorplan-check-bank: | $(LAYOUT_ROOT)/$(BANK_LEVEL)/final.def
 	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/check_floorplan.py --def build/$(BANK_LEVEL)/final.def --settings flow/$(BANK_LEVEL)/settings.tcl \
-	  --limits signoff/mlse_bank.limits.toml $(addprefix --lef ,$(KIT_LEFS) $(LEFS_mlse_bank)) \
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_ROOT)/$(BANK_LEVEL)/final.def --settings flow/$(BANK_LEVEL)/settings.tcl \
+	  --limits signoff/mlse_bank$(GRADE_SUFFIX).limits.toml $(addprefix --lef ,$(KIT_LEFS) $(LEFS_mlse_bank)) \
 	  --json $(FLOORPLAN_ROUTED).json > $(FLOORPLAN_ROUTED).txt || { grep "^FAIL" $(FLOORPLAN_ROUTED).txt; tail -n 1 $(FLOORPLAN_ROUTED).txt; exit 1; }
 	tail -n 1 $(FLOORPLAN_ROUTED).txt

@@ -84,6 +84,19 @@ def main():
     results.append(expect("vt mix clean", vt_check(netlist, 35), True, "PASS"))
     results.append(expect("vt mix cap", vt_check(netlist, 0.5), False, ""))
 
+    # design descriptions of the 950 MHz grade: a clean copy passes, one with release 1.0's period fails
+    designs = BUILD / "designs"
+    designs.mkdir(parents=True, exist_ok=True)
+    for source in (ROOT / "designs").glob("*.json"):
+        (designs / source.name).write_text(source.read_text())
+    grade_check = [sys.executable, str(ROOT / "scripts" / "grade_designs.py"), "--check", "--designs", str(designs)]
+    results.append(expect("grade designs clean", subprocess.run(grade_check, capture_output=True, text=True),
+                          True, "matches"))
+    stale = designs / "mlse_bank_950.json"
+    stale.write_text(stale.read_text().replace('"period_ns": 1.052', '"period_ns": 1.176', 1))
+    results.append(expect("grade designs stale", subprocess.run(grade_check, capture_output=True, text=True),
+                          False, "out of date: "))
+
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0
