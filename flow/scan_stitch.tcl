@@ -101,6 +101,15 @@ proc by_x {cells {order -increasing}} {
   lmap item [lsort -integer $order -index 0 [lmap inst $cells {list [lindex [$inst getLocation] 0] $inst}]] {lindex $item 1}
 }
 
+# The longest hop between neighbours of an ordered list of flops, in database units
+proc longest_hop {cells} {
+  set longest 0
+  foreach a [lrange $cells 0 end-1] b [lrange $cells 1 end] {
+    set longest [expr {max($longest, [distance $a $b])}]
+  }
+  return $longest
+}
+
 # The cell of a list nearest a given one
 proc nearest {inst cells} {
   set best ""
@@ -505,6 +514,38 @@ if {![dict size $through]} {
     }
     set parts [llength $chains]
     set bands [lmap north [split_by_x $north_own $parts] south [split_by_x $south_own $parts] {concat $north $south}]
+    # Split by x alone, a band's south strip flops can lie far east or west of
+    # its north strip flops, and its crossing of the row then also runs along
+    # it. Where a band's way back would hop further than the scan hop limit,
+    # each south strip flop of the column joins the band that holds its
+    # nearest north strip flop instead.
+    set longest 0
+    foreach band $bands {
+      set longest [expr {max($longest, [longest_hop [band_order $band $north_edge]])}]
+    }
+    if {$longest > $scan_hop_limit * $dbu && [llength $north_own]} {
+      set north_bands [split_by_x $north_own $parts]
+      set south_bands [lrepeat $parts {}]
+      foreach inst $south_own {
+        set best ""
+        for {set part 0} {$part < $parts} {incr part} {
+          foreach other [lindex $north_bands $part] {
+            set d [distance $inst $other]
+            if {$best eq "" || $d < $best} {
+              set best $d
+              set best_part $part
+            }
+          }
+        }
+        lset south_bands $best_part [concat [lindex $south_bands $best_part] [list $inst]]
+      }
+      set bands [lmap north $north_bands south $south_bands {concat $north $south}]
+      set regrouped 0
+      foreach band $bands {
+        set regrouped [expr {max($regrouped, [longest_hop [band_order $band $north_edge]])}]
+      }
+      puts "scan: $name bands regrouped by nearest north strip flop, longest hop [format %.1f [expr {double($longest) / $dbu}]] um before, [format %.1f [expr {double($regrouped) / $dbu}]] um after"
+    }
     foreach chain $chains band $bands {
       lassign $chain scan_out driver
       set head [lrange $spare 0 [expr {$west_head_flops - 1}]]
