@@ -47,3 +47,18 @@ mlse_detector,setup_slack_ns,0.066257
 mlse_detector,synth_cells,29619
 mlse_detector,timed_endpoints,25922
 mlse_detector,wire_length_um,177458
+mlse_detector_950,bench_cycles,3035
+mlse_detector_950,bench_decisions_per_cycle,4.8
+mlse_detector_950,bench_latency_cycles,246
+mlse_detector_950,cell_area_um2,4691.98
+mlse_detector_950,core_area_um2,11293.3
+mlse_detector_950,die_area_um2,11759.1
+mlse_detector_950,excepted_endpoints,0
+mlse_detector_950,exceptions,4
+mlse_detector_950,hold_slack_ns,0.007566
+mlse_detector_950,period_ns,1.052
+mlse_detector_950,power_mw,35.8847
+mlse_detector_950,setup_slack_ns,0.060414
+mlse_detector_950,synth_cells,30101
+mlse_detector_950,timed_endpoints,25922
+mlse_detector_950,wire_length_um,180448
