@@ -53,17 +53,20 @@ reason = "the decision pins move to the east edge, with their port buffers, and 
 
 # At most 2,000 top-level cells may be added, moved or resized in all. The three maxima below sum
 # to 2,000, so that the three figures together cannot pass the bound, and their sum is bounded too.
+# The grade's ECO also repairs the sample inputs within 15 ps of the clock, whose chains it resizes
+# (961 resized, 443 added and 320 moved in its first passing layout), so the split differs from
+# release 1.0's 800 / 600 / 600.
 [[goal]]
 figure = "cells_added"
-max = 800
+max = 600
 
 [[goal]]
 figure = "cells_moved"
-max = 600
+max = 400
 
 [[goal]]
 figure = "cells_resized"
-max = 600
+max = 1000
 
 [[goal]]
 figure = "eco_cells"

@@ -296,6 +296,27 @@ if {$step eq "repair"} {
       }
     }
   }
+  # Inputs of eco_tight_inputs are opened only where their paths come within
+  # eco_tight_margin of the clock, so that sizing leaves the others alone.
+  set tight_inputs [expr {[info exists ::eco_tight_inputs] ? $::eco_tight_inputs : {}}]
+  if {[llength $tight_inputs]} {
+    estimate_parasitics -placement
+    set tight 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getNet] eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+      foreach pattern $tight_inputs {
+        if {![string match $pattern [$bterm getName]]} continue
+        set port [get_ports [$bterm getName]]
+        if {[llength [find_timing_paths -from $port -path_delay max -corner SS]]
+            && [worst_port_slack $port from] < $::eco_tight_margin} {
+          lappend pending [$bterm getNet]
+          incr tight
+        }
+        break
+      }
+    }
+    puts "eco: $tight inputs of [join $tight_inputs { }] within $::eco_tight_margin ps of the clock open to repair"
+  }
   set input_nets 0
   while {[llength $pending]} {
     set pending [lassign $pending net]

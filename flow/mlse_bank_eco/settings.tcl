@@ -36,3 +36,17 @@ set eco_inputs {est_valid est_subcarrier* est_power*}
 # read them 15 ps worse. Their repair aims 40 ps inside the clock. The
 # sample inputs keep more than 80 ps and stay as they are.
 set eco_setup_margin 40
+
+# The 950 MHz speed grade (MLSE_GRADE 950): at half of its 1.052 ns period the
+# sample inputs kept no such room. In sign-off of the grade's first ECO layout,
+# eq_data_2[21] to u_sample_stage_2.data_out[21] had +2.7 ps at SS behind six
+# hold cells of the base's repair (about 0.33 ns), and flat timing read it at
+# -5.4 ps. In that grade the sample inputs whose paths come within 15 ps of the
+# clock at placement are repaired as well. All of them open, the repair resized
+# 1,543 cells, and the 306 within 40 ps took 1,353, so that the ECO went over its
+# bound of 2,000 changed instances either way.
+set eco_tight_inputs {}
+set eco_tight_margin 15
+if {[info exists ::env(MLSE_GRADE)] && $::env(MLSE_GRADE) == 950} {
+  set eco_tight_inputs {eq_count_* eq_data_*}
+}
