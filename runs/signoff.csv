@@ -15,6 +15,22 @@ mlse_bank,setup_slack_ns,0.136658
 mlse_bank,synth_cells,4815
 mlse_bank,timed_endpoints,8938
 mlse_bank,wire_length_um,146477
+mlse_bank_950,bench_cycles,3035
+mlse_bank_950,bench_decisions_per_cycle,4.8
+mlse_bank_950,bench_latency_cycles,246
+mlse_bank_950,cell_area_um2,1506.6
+mlse_bank_950,core_area_um2,126825
+mlse_bank_950,die_area_um2,129074
+mlse_bank_950,excepted_endpoints,1420
+mlse_bank_950,exceptions,16
+mlse_bank_950,hold_slack_ns,0.010058
+mlse_bank_950,max_delays_ns,1.052
+mlse_bank_950,period_ns,1.052
+mlse_bank_950,power_mw,293.277
+mlse_bank_950,setup_slack_ns,0.116221
+mlse_bank_950,synth_cells,4814
+mlse_bank_950,timed_endpoints,8938
+mlse_bank_950,wire_length_um,141539
 mlse_bank_eco,bench_cycles,2990
 mlse_bank_eco,bench_decisions_per_cycle,4.8
 mlse_bank_eco,bench_latency_cycles,246
