@@ -48,6 +48,23 @@ mlse_bank_eco,setup_slack_ns,0.04505
 mlse_bank_eco,synth_cells,4815
 mlse_bank_eco,timed_endpoints,8938
 mlse_bank_eco,wire_length_um,159947
+mlse_bank_eco_950,bench_cycles,3035
+mlse_bank_eco_950,bench_decisions_per_cycle,4.8
+mlse_bank_eco_950,bench_latency_cycles,246
+mlse_bank_eco_950,cell_area_um2,1462.97
+mlse_bank_eco_950,core_area_um2,126825
+mlse_bank_eco_950,die_area_um2,129074
+mlse_bank_eco_950,eco_cells,1724
+mlse_bank_eco_950,excepted_endpoints,1420
+mlse_bank_eco_950,exceptions,16
+mlse_bank_eco_950,hold_slack_ns,0.010361
+mlse_bank_eco_950,max_delays_ns,1.052
+mlse_bank_eco_950,period_ns,1.052
+mlse_bank_eco_950,power_mw,293.273
+mlse_bank_eco_950,setup_slack_ns,0.03021
+mlse_bank_eco_950,synth_cells,4814
+mlse_bank_eco_950,timed_endpoints,8938
+mlse_bank_eco_950,wire_length_um,155106
 mlse_detector,bench_cycles,2990
 mlse_detector,bench_decisions_per_cycle,4.8
 mlse_detector,bench_latency_cycles,246
