@@ -131,6 +131,18 @@ doc/images/%_routed.png: $(LAYOUT_ROOT)/%/final.def flow/picture.tcl
 	  || { tail -n 20 $(LAYOUT_ROOT)/$*/picture_routed.log; exit 1; }
 	test -s $@
 
+# Pictures of the 950 MHz grade's routed levels: make images-grade GRADE=950
+doc/images/%_950_routed.png: $(LAYOUT_ROOT)/%/final.def flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(LEFS_$*)" \
+	  DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT_ROOT)/$*/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_ROOT)/$*/picture_routed.log; exit 1; }
+	test -s $@
+
+.PHONY: images-grade
+images-grade: doc/images/mlse_bank_950_routed.png
+
 IMAGE_RESOLUTION_mlse_detector ?= 0.12
 IMAGE_RESOLUTION_mlse_bank ?= 0.5
 

@@ -34,3 +34,7 @@ signoff-5,2026-12-23,both,sign-off,0.066/0.175,0.000,0.012/0.011,,0,11759/129074
 signoff-1,2026-12-23,mlse_bank_eco,sign-off,0.045,0.000,0.011,0,0,129074,3453f3d (edited),SIGNOFF FAIL: 26 pass; frozen and goals pass (980 cells); bench/coverage/mutants/gatesim fail on reset_both with the working tree's uncommitted testbench (pass on the committed one); record has no rows yet
 signoff-2,2026-12-23,mlse_bank_eco,sign-off,0.045,0.000,0.011,0,0,129074,3453f3d (edited),SIGNOFF PASS: 30 checks with levels (--record); frozen logic/clock_tree/outline/ports unchanged; 980 cells of 2000; decisions +0.185 ns at worst; drop 0.60% at 274 mW; mutants 29/30 and 18/20
 signoff-6,2026-12-23,all three,sign-off,0.066/0.137/0.045,0.000,0.012/0.011/0.011,,0,11759/129074/129074,02c90bf,release run from a clean checkout: SIGNOFF PASS at mlse_detector (28) mlse_bank (29) and mlse_bank_eco (30; 980 cells of 2000); own checks pass; own-check self-test missed the slowed crossing net (fixed in 0417bdd and re-run: 6 of 6)
+signoff-7,2026-12-23,mlse_detector_950,sign-off,0.060,0.000,0.008,,0,11759,e87cb84,950 MHz grade (1.052 ns): SIGNOFF PASS 28 checks with --record; synthesized at the grade's period (30101 cells; SLVT 14.3%); 35.88 mW; drop 0.64%
+signoff-7,2026-12-23,mlse_bank_950,sign-off,0.116,0.000,0.010,,0,129074,ed906d2,950 MHz grade: SIGNOFF PASS 29 checks with levels and goals (--record); 293.28 mW; drop 0.64%; scan hops regrouped at partitions 2 and 5 (e87cb84)
+signoff-7,2026-12-23,mlse_bank_eco_950,sign-off,0.030,0.000,0.010,,0,129074,0fa0daa,950 MHz grade ECO: SIGNOFF PASS 30 checks with frozen levels and goals (--record); 1724 instances of 2000 (443/320/961); worst eq_data_1[6] in; decisions +0.062 ns
+route-4,2026-12-23,mlse_bank_950,sign-off timing,0.006,,-0.079,,,129074,ed906d2 (edited),attempt: sample and estimate inputs left out of hold repair from the tree on; sign-off hold -79.2 ps at SS (eq_data_3[45]) and -61.6 ps at FF; taken back (record signoff-7)
