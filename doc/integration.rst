@@ -9,6 +9,8 @@ well, for flat timing across the hierarchy.
 
 There are two revisions of the top, both signed off. The ECO revision moves the decision pins
 to the east edge and widens three port budgets, and keeps the partitions and the clock tree as they are.
+Each revision comes in two speed grades: release 1.0's 850 MHz, which the sections below describe, and the
+950 MHz grade, whose differences are in section "The 950 MHz speed grade".
 
 ============ ======================= ============================== ===========================================
 Revision     Top layout              Constraints                    Sign-off
@@ -247,6 +249,83 @@ flat timing, setup / hold              +47.4 / +12.2 ps      +32.8 / +10.9 ps
 
 The ECO's run record (``runs/eco-1_east_decisions.rst``) gives each partition's decision slack before and after
 the change and the congestion at the east end; its picture is ``doc/images/mlse_bank_eco_east.png``.
+
+The 950 MHz speed grade
+-----------------------
+
+The faster grade is the same bank with the core clock at 950 MHz: the same pins, outline, floorplan, supplies,
+resets, scan and revisions, from the same RTL. What changes for chip integration is the core clock, the budgets
+that follow it in ps, the clock arrivals and the power. Its sign-off runs are signoff-7
+(``runs/signoff-7_grade_950.rst``): partition at e87cb84, base top at ed906d2, ECO revision at 0fa0daa, each
+SIGNOFF PASS. Release 1.1, which will hold both grades at one commit, is not cut yet.
+
+=========== ========= =================== ================= ==============================================
+Clock       Port      ``func``            ``shift``         Change from release 1.0
+=========== ========= =================== ================= ==============================================
+core        ``clk``   1.052 ns (950 MHz)  10 ns (100 MHz)   period only; uncertainty 35 / 8 ps, 5% OCV as before
+fabric      ``hclk``  4.0 ns (250 MHz)    10 ns (100 MHz)   none
+=========== ========= =================== ================= ==============================================
+
+Port budgets of the grade, as shares of the same periods as in release 1.0 (minimum delays 0, the same driving
+cell and load):
+
+=================================== ===== ================================ ================================
+Interface                           Clock base                             eco
+=================================== ===== ================================ ================================
+equalizer samples (``eq_*``)        clk   in 40% (421 ps)                  in 50% (526 ps)
+estimate link (``est_*``)           clk   in and out 40% (421 ps)          in and out 50% (526 ps)
+decisions (``dec_*``)               clk   out 40% (421 ps)                 out 50% (526 ps)
+``scan_en``, ``test_mode``          clk   in 40% (421 ps)                  in 40% (421 ps)
+AHB-Lite                            hclk  in and out 50% (2,000 ps)        in and out 50% (2,000 ps)
+scan chains 0 to 16                 clk   40% (421 ps) in ``func``         as base
+scan chain 17                       hclk  40% (1,600 ps) in ``func``       as base
+every port in ``shift``             own   40% of 10 ns (4,000 ps)          as base
+``rst_n``, ``hresetn``              none  1.052 ns to the synchronizers    as base
+=================================== ===== ================================ ================================
+
+The grade's partition clocks its own registers as release 1.0's does; its timing views carry that insertion.
+Mean ``clk`` arrivals at the bank's registers: sign-off's figure at SS, and the layout flow's clock reports on
+its own extraction at the three corners (``build/grade_950/LEVEL/clock_final_CORNER.txt``), which read about
+25 ps earlier at SS than sign-off:
+
+======================== ============ ========= ========= =========
+Revision                 sign-off SS  flow SS   flow TT   flow FF
+======================== ============ ========= ========= =========
+base, ``clk``            0.636 ns     0.610 ns  0.491 ns  0.422 ns
+eco, ``clk``             0.646 ns     0.613 ns  0.493 ns  0.424 ns
+both, ``hclk``           --           0.120 ns  0.090 ns  0.075 ns
+======================== ============ ========= ========= =========
+
+Power and drop of the grade, from signoff-7 (workload at TT, SRAMs on their typical view plus 3 mW each):
+
+================================ ========================== =========================================
+Figure                           Value                      Run
+================================ ========================== =========================================
+bank power                       293.28 mW (ECO 293.27 mW)  signoff-7
+of which partitions              8 x 35.88 mW               signoff-7 (the configuration's figure)
+partition power, its own run     35.88 mW                   signoff-7
+static drop, top                 0.64% (VDD), 0.63% (VSS)   signoff-7, both revisions
+static drop, partition           0.64% (VDD), 0.62% (VSS)   signoff-7
+================================ ========================== =========================================
+
+At 293 mW the bank draws about 420 mA at 0.7 V. The chip grid's own drop to M7 comes on top, as in release 1.0.
+
+Which views belong to which grade: each grade's views are built from its own layouts and runs, and the two must
+not be mixed, because the partition's timing views and the top's SDC differ in the clock and every budget.
+
+=============== ================================ ================================ =========================
+Grade           Layouts and sign-off runs        Hand-off folders                 Constraints read with
+=============== ================================ ================================ =========================
+850 MHz (1.0)   ``build/LEVEL``,                 ``build/handoff/base``,          ``MLSE_GRADE`` unset or
+                ``build/signoff/LEVEL``          ``build/handoff/eco``            850
+950 MHz         ``build/grade_950/LEVEL``,       ``build/handoff_950/base``,      ``MLSE_GRADE`` = 950
+                ``build/grade_950/signoff/       ``build/handoff_950/eco``
+                LEVEL_950``
+=============== ================================ ================================ =========================
+
+Every ``MANIFEST`` names its revision and grade in its first line ("Hand-off of revision base, 950 MHz speed
+grade"), and the stand-alone SDCs in a grade's folder state that grade's period and budgets as plain numbers
+(1052 ps and 421 ps in the 950 MHz base), so they need no variable.
 
 What ``make handoff`` produces
 ------------------------------
