@@ -295,3 +295,10 @@ the same survivors: partition 2, 20, 21, 26, 94 and 105, and top 5, 90 and 103. 
 of 20 at the partition (86.7% and 90.0%), 29 of 30 and 18 of 20 at the top and at the ECO revision (96.7% and
 90.0%), with 99.5% of lines and branches covered at the partition and 99.7% at the top. Its ``make
 mutant-proofs`` proved 21 and 26 again, and its self-test did not prove the bad input.
+
+The 950 MHz grade's runs signoff-7 (``runs/signoff-7_grade_950.rst``) ran the same bench and cases, unchanged,
+with the core clock at 1.052 ns (sign-off hands the grade's period to the bench as ``+period_ns``). Every bench
+run passed, with 4.8 decisions a cycle and a latency of 246 cycles, and the draw listed the same survivors:
+partition 2, 20, 21, 26, 94 and 105, and top 5, 90 and 103, for 86.7% and 90.0% at the partition and 96.7% and
+90.0% at the top and the ECO revision, with 99.5% of lines and branches covered at the partition and 99.7% at
+the top. The mutant proofs work on the RTL alone, so those of release 1.0 stand for the grade.
