@@ -114,7 +114,12 @@ databases in sessions of their own:
   0.685 ns, behind five delay cells).
 * On the routed tree the hold that a port needs is decided by where the reference register lies among the
   port registers, with 5% OCV on about 0.6 ns of insertion on both sides of the check. Sign-off chooses its
-  reference on its own and may choose another register than the flow did.
+  reference on its own and may choose another register than the flow did. Both choose it when the
+  constraints are read, before any wire parasitics are annotated (re-reading the constraints after the
+  estimate, in a probe of the ``6_cts`` session, chose the same register), so its arrival with wires can lie
+  well away from the mean: on release 1.0's routed top, the flow's own extraction put its reference
+  (``u_broadcast_pipeline.stage[1].target_q[6]``) at 577.7 ps at SS against a mean of 618.4 ps, and
+  sign-off's (behind five delay cells) at 0.685 ns.
 
 Attempt 1, on the 950 MHz grade (not kept): the repair stages of the top left the hold of the sample and
 estimate inputs to sign-off (``set_false_path -hold`` from those ports in the sessions from the clock tree
