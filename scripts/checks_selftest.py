@@ -141,10 +141,12 @@ def flat_tests(args, build):
                        PARTITION_SPEF=str(partition_spef), PARASITICS="spoiled copy", PROPAGATED_CLOCKS="0",
                        SDC_FILE=str(ROOT / "constraints" / "mlse_bank_func.sdc"))
 
+    # From the project's root, as make runs the check: the constraints read the speed grade's file by a
+    # path from there.
     def session(name, spef):
         run = dict(environment, TOP_SPEF=str(spef), FLAT_REPORT=str(build / f"flat_{name}.txt"))
         return subprocess.run(shlex.split(args.router) + [str(ROOT / "scripts" / "flat_timing.tcl")],
-                              capture_output=True, text=True, env=run, cwd=build)
+                              capture_output=True, text=True, env=run, cwd=ROOT)
 
     # The net that drives the worst crossing path into a partition is found from the clean run's report.
     report = (checks / "slow_func.txt").read_text() if (checks / "slow_func.txt").exists() else ""
