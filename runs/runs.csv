@@ -38,3 +38,4 @@ signoff-7,2026-12-23,mlse_detector_950,sign-off,0.060,0.000,0.008,,0,11759,e87cb
 signoff-7,2026-12-23,mlse_bank_950,sign-off,0.116,0.000,0.010,,0,129074,ed906d2,950 MHz grade: SIGNOFF PASS 29 checks with levels and goals (--record); 293.28 mW; drop 0.64%; scan hops regrouped at partitions 2 and 5 (e87cb84)
 signoff-7,2026-12-23,mlse_bank_eco_950,sign-off,0.030,0.000,0.010,,0,129074,0fa0daa,950 MHz grade ECO: SIGNOFF PASS 30 checks with frozen levels and goals (--record); 1724 instances of 2000 (443/320/961); worst eq_data_1[6] in; decisions +0.062 ns
 route-4,2026-12-23,mlse_bank_950,sign-off timing,0.006,,-0.079,,,129074,ed906d2 (edited),attempt: sample and estimate inputs left out of hold repair from the tree on; sign-off hold -79.2 ps at SS (eq_data_3[45]) and -61.6 ps at FF; taken back (record signoff-7)
+signoff-8,2026-12-23,all six,sign-off,0.066/0.137/0.045/0.060/0.116/0.030,0.000,0.012/0.011/0.011/0.008/0.010/0.010,,0,11759/129074,ba55777,release 1.1 run from a clean checkout: both grades side by side (THREADS=4 each); SIGNOFF PASS at all six configurations with figures equal to the recorded ones; own checks and four hand-offs pass; own-check self-test failed its two flat cases on the constraints' path (mended in 9ec251c and 6 of 6 on the same build)

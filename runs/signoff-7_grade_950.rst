@@ -145,3 +145,12 @@ Not done here
 
 Release 1.1 needs one commit at which a clean ``make signoff`` rebuilds and signs off all six configurations
 and builds all four hand-offs; that run is not part of this record.
+
+Read again in signoff-8
+-----------------------
+
+The "about 100 ps" between the reference register and the west block's registers above compared a derated
+early arrival with a derated late one; with the derates set to 1.0 the two lie 5 to 44 ps apart, and most of
+the hold that the clock-tree stage asked for is the 5% derate over both clock paths. Sign-off needs part of
+the hold cells. The run record signoff-8 (section "Hold cells on the estimate and sample inputs, read
+again") gives the figures.
