@@ -20,7 +20,9 @@ eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` signoff-6 (0
 ============ ======================= ============================== ===========================================
 
 The partition is the same in both, signed off in the same run, signoff-6 (02c90bf), which built all three
-levels from a clean checkout (``runs/signoff-6_release_run.rst``). Constraint names are those of
+levels from a clean checkout (``runs/signoff-6_release_run.rst``). Release 1.1's run, signoff-8 (ba55777,
+``runs/signoff-8_release_1_1.rst``), built and signed them off again with every recorded figure unchanged,
+and built their hand-off beside the 950 MHz grade's. Constraint names are those of
 ``constraints/*.sdc``.
 
 Pins
@@ -255,9 +257,12 @@ The 950 MHz speed grade
 
 The faster grade is the same bank with the core clock at 950 MHz: the same pins, outline, floorplan, supplies,
 resets, scan and revisions, from the same RTL. What changes for chip integration is the core clock, the budgets
-that follow it in ps, the clock arrivals and the power. Its sign-off runs are signoff-7
+that follow it in ps, the clock arrivals and the power. Its levels were first signed off in signoff-7
 (``runs/signoff-7_grade_950.rst``): partition at e87cb84, base top at ed906d2, ECO revision at 0fa0daa, each
-SIGNOFF PASS. Release 1.1, which will hold both grades at one commit, is not cut yet.
+SIGNOFF PASS. Release 1.1 is commit ba55777: its run signoff-8 (``runs/signoff-8_release_1_1.rst``) built and
+signed off both grades from one clean checkout, each of the six configurations SIGNOFF PASS, with the grade's
+figures equal to signoff-7's, and built the four hand-off folders (``build/handoff`` and
+``build/handoff_950``, base and eco in each). The figures below name signoff-7, which made them first.
 
 =========== ========= =================== ================= ==============================================
 Clock       Port      ``func``            ``shift``         Change from release 1.0
