@@ -170,6 +170,34 @@ carries the surplus. A fix would repair the inputs' hold on routed parasitics, o
 them, so that the base keeps what sign-off asks for plus the margin; it changes release 1.0's databases and
 needs a release run of its own.
 
+Excerpt
+-------
+
+The tightest path of the six, the 950 MHz ECO revision's worst setup path at SS in func, from the run's
+``build/grade_950/signoff/mlse_bank_eco_950/timing/func/SS/setup.rpt`` (clock paths cut to their ends; ns).
+The sample input takes 50% of the period outside the reference register and crosses six hold cells, 0.31 ns
+of the path::
+
+  Startpoint: eq_data_1[6] (input port clocked by clk)
+  Endpoint: u_sample_stage_1.data_out[6]$_DFF_P_
+       1   65.2787    0.0571    0.0656    0.2816 ^ clock_centre/Y (BUFx16f_ASAP7_75t_L)
+       1    2.3405    0.0189    0.0240    0.6461 ^ clock_delay_south_1_0_62710/Y (BUFx2_ASAP7_75t_L)
+                      0.0127    0.0004    0.6900 ^ u_reset_pipeline.stage[0].enable_q[2]$_DFF_P_/CLK
+                                0.5260    1.2160 v input external delay
+       1    1.0130    0.0225    0.0338    1.2510 v input2861/Y (HB1xp67_ASAP7_75t_R)
+       1    0.7535    0.0294    0.0823    1.3333 v hold4411/Y (HB3xp67_ASAP7_75t_R)
+       1    0.3243    0.0274    0.1033    1.4366 v hold4412/Y (HB4xp67_ASAP7_75t_R)
+       1    0.3209    0.0125    0.0342    1.4707 v hold4443/Y (HB1xp67_ASAP7_75t_R)
+       1    0.3218    0.0122    0.0288    1.4995 v hold7240/Y (HB1xp67_ASAP7_75t_R)
+       1    0.3591    0.0127    0.0291    1.5286 v hold7731/Y (HB1xp67_ASAP7_75t_R)
+       1    0.6503    0.0170    0.0322    1.5608 v hold8237/Y (HB1xp67_ASAP7_75t_R)
+                                          1.5609   data arrival time
+                      0.0139    0.0006    1.6518 ^ u_sample_stage_1.data_out[6]$_DFF_P_/CLK
+                               -0.0350    1.6168   clock uncertainty
+                                0.0000    1.6168   clock reconvergence pessimism
+                               -0.0258    1.5911   library setup time
+                                          0.0302   slack (MET)
+
 Found in passing
 ----------------
 
