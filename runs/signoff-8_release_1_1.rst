@@ -180,7 +180,7 @@ of the path::
 
   Startpoint: eq_data_1[6] (input port clocked by clk)
   Endpoint: u_sample_stage_1.data_out[6]$_DFF_P_
-       1   65.2787    0.0571    0.0656    0.2816 ^ clock_centre/Y (BUFx16f_ASAP7_75t_L)
+       3   65.2787    0.0571    0.0656    0.2816 ^ clock_centre/Y (BUFx16f_ASAP7_75t_L)
        1    2.3405    0.0189    0.0240    0.6461 ^ clock_delay_south_1_0_62710/Y (BUFx2_ASAP7_75t_L)
                       0.0127    0.0004    0.6900 ^ u_reset_pipeline.stage[0].enable_q[2]$_DFF_P_/CLK
                                 0.5260    1.2160 v input external delay
