@@ -57,15 +57,16 @@ $(BUILD)/mlse_detector/synth.v: $(DETECTOR_FILES) constraints/mlse_detector_func
 	python3 scripts/check_vt_mix.py $@ | tee $(@D)/vt_mix.txt
 
 # The partition is a hardened block at the top, so synthesis leaves it as a black box, timed by
-# the partition's slow view once the layout has written it and by guessed pin times before that.
+# the partition's slow view. The view is a prerequisite, so the top's netlist is the same whichever
+# target asks for it first: synthesis of the top waits for the partition's layout and views.
 PARTITION_VIEW := $(BUILD)/mlse_detector/mlse_detector_slow.lib
-$(BUILD)/mlse_bank/synth.v: SYNTH_ALLOW = $(if $(wildcard $(PARTITION_VIEW)),$(SYNTH_ALLOW_BOX_VIEW),$(SYNTH_ALLOW_BOX_TIMES))
-$(BUILD)/mlse_bank/synth.v: $(BANK_FILES) constraints/mlse_bank_func.sdc $(GRADE_TCL) $(SYNTH_SCRIPT) $(wildcard $(PARTITION_VIEW))
+$(BUILD)/mlse_bank/synth.v: SYNTH_ALLOW = $(SYNTH_ALLOW_BOX_VIEW)
+$(BUILD)/mlse_bank/synth.v: $(BANK_FILES) constraints/mlse_bank_func.sdc $(GRADE_TCL) $(SYNTH_SCRIPT) $(PARTITION_VIEW)
 	@test -n "$(BANK_FILES)" || { echo "no RTL listed in designs/mlse_bank.json"; exit 1; }
 	mkdir -p $(@D)
 	rm -f $@
 	$(SYNTH_RUN) mlse_bank $(@D) constraints/mlse_bank_func.sdc reset=rst_n reset=hresetn \
-	    blackbox=mlse_detector keep=mlse_reset_sync $(addprefix lib=,$(wildcard $(PARTITION_VIEW))) \
+	    blackbox=mlse_detector keep=mlse_reset_sync lib=$(PARTITION_VIEW) \
 	    $(BANK_FILES) 2>&1 | tee $(@D)/synth.log
 	python3 scripts/check_vt_mix.py $@ | tee $(@D)/vt_mix.txt
 
