@@ -5,12 +5,11 @@ export THREADS
 
 # synthesis: $(SYNTH_RUN) LEVEL OUT_DIR SDC [reset=PORT] [blackbox=MODULE] FILE...
 # Under --no-guess a constraint that fails or matches nothing stops the run instead of warning.
-# A hardened block is timed by its view where one is given (SYNTH_ALLOW_BOX_VIEW lets the view
-# stand in for the block's RTL), and by guessed pin times before that (SYNTH_ALLOW_BOX_TIMES).
+# A hardened block is timed by its view (SYNTH_ALLOW_BOX_VIEW lets the view stand in for the
+# block's RTL).
 SYNTH ?= gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_ALLOW_BOX_VIEW := --allow SV-003/cell-text
-SYNTH_ALLOW_BOX_TIMES := --allow GUESS-236
 SYNTH_RUN = $(SYNTH) --no-guess $(SYNTH_ALLOW) --run-record $@.run.json $(SYNTH_SCRIPT)
 
 # place and route: $(PNR) [-log FILE] SCRIPT.tcl runs the script and exits
