@@ -13,6 +13,9 @@ SYNTH_ALLOW_BOX_VIEW := --allow SV-003/cell-text
 SYNTH_RUN = $(SYNTH) --no-guess $(SYNTH_ALLOW) --run-record $@.run.json $(SYNTH_SCRIPT)
 
 # place and route: $(PNR) [-log FILE] SCRIPT.tcl runs the script and exits
+# PNR_HOOKS holds the procedures that call the router's own commands (flow/common.tcl sources it).
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
 PNR ?= laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # simulation: $(SIM) [options] FILE... --top TB [+plusarg...] compiles and runs at once
