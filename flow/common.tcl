@@ -14,6 +14,11 @@ if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
 }
 set_thread_count $::env(NUM_CORES)
 
+# Procedures that hold the router's own commands, from the make include
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 # A stage that repairs at several corners names them in timing_corners.
 # Each corner can take its own views of a hardened block
 # (ADDITIONAL_LIBS_CORNER), and the SRAM's typical view serves every corner.
@@ -72,6 +77,18 @@ proc read_constraints {} {
   source $::platform/setRC.tcl
   if {[info exists ::clock_wire_layer]} {
     set_wire_rc -clock -layer $::clock_wire_layer
+  }
+  # From the clock tree on (the tree's stage sets past_placement before it loads the placed
+  # database, later stages set clock_tree_built), a level may price its wires as its extraction
+  # rules foretell them (estimates_from_rules in its settings). The router's own command for that
+  # stands in the hook file that the make include names (PNR_HOOKS); without it such a level stops.
+  set after_placement [expr {[info exists ::past_placement]
+    || ([info exists ::clock_tree_built] && $::clock_tree_built)}]
+  if {[info exists ::estimates_from_rules] && $::estimates_from_rules && $after_placement} {
+    if {[info commands estimate_by_extraction_rules] eq ""} {
+      error "estimates: the settings ask for estimates by the extraction rules, and no hook file gives them"
+    }
+    estimate_by_extraction_rules $::platform/rcx_patterns.rules
   }
   check_constraints
 }

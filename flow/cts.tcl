@@ -2,6 +2,8 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 set timing_corners $repair_corners
+# Wires are priced from here on as the level's settings say (read_constraints).
+set ::past_placement 1
 load_stage 5_detail_place.odb
 
 set block [ord::get_db_block]

@@ -7,7 +7,7 @@
 # stages: make final-bank builds them first.
 ECO_DIR := $(LAYOUT_ROOT)/mlse_bank_eco
 ECO_START := $(abspath $(LAYOUT_ROOT)/mlse_bank/final.odb)
-ECO_SCRIPTS := flow/common.tcl flow/mlse_bank/settings.tcl flow/mlse_bank_eco/settings.tcl flow/mlse_bank_eco/eco.tcl
+ECO_SCRIPTS := flow/common.tcl $(PNR_HOOKS) flow/mlse_bank/settings.tcl flow/mlse_bank_eco/settings.tcl flow/mlse_bank_eco/eco.tcl
 
 SDC_mlse_bank_eco = constraints/mlse_bank_eco_func.sdc
 VIEWS_mlse_bank_eco = $(abspath $(VIEWS_mlse_bank))

@@ -50,7 +50,7 @@ LAYOUT_STAGES := 1_floorplan 2_scan 3_global_place 4_scan_stitch 5_detail_place 
 .SECONDARY: $(foreach level,mlse_detector mlse_bank,$(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_ROOT)/$(level)/$(stage).odb) \
   $(foreach file,final.odb final.def final.v,$(LAYOUT_ROOT)/$(level)/$(file)))
 
-$(LAYOUT_ROOT)/%/1_floorplan.odb: $$(NETLIST_$$*) $$(SDC_$$*) $(GRADE_TCL) $$(VIEWS_$$*) flow/common.tcl flow/%/settings.tcl flow/%/floorplan.tcl
+$(LAYOUT_ROOT)/%/1_floorplan.odb: $$(NETLIST_$$*) $$(SDC_$$*) $(GRADE_TCL) $$(VIEWS_$$*) flow/common.tcl $(PNR_HOOKS) flow/%/settings.tcl flow/%/floorplan.tcl
 	@rm -f $(@D)/runtime.txt
 	$(call run_stage,$*,1_floorplan,flow/$*/floorplan.tcl)
 

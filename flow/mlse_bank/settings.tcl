@@ -113,6 +113,13 @@ set place_seed 1
 # Clock wires are estimated on M5, where the spine and the trees are routed,
 # because the platform's own clock value is nearly three times its resistance.
 set clock_wire_layer M5
+# From the clock tree on, wires are priced as the extraction rules foretell them. On release 1.1's
+# routed top at SS, the layer values put the registers' clock 0.09 to 0.11 ns later than the top's
+# extraction, and a west block register 7 ps after a channel register where extraction has it 15 ps
+# before (717 and 710 ps estimated, 606 and 621 ps extracted); the rules' estimates gave 582 and
+# 594 ps. The tree's balance and the hold repair of the sample and estimate inputs, whose launch is
+# timed with the 5% derates over the whole insertion, both worked on those arrivals.
+set estimates_from_rules 1
 set scan_enable_fanout_limit 64
 # Their nets are repaired for slew and load with the case analysis lifted.
 set case_ports {scan_en test_mode}

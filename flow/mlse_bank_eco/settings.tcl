@@ -50,3 +50,10 @@ set eco_tight_margin 15
 if {[info exists ::env(MLSE_GRADE)] && $::env(MLSE_GRADE) == 950} {
   set eco_tight_inputs {eq_count_* eq_data_*}
 }
+
+# Estimates
+# The ECO repairs the decision buses on placement estimates, before their routes exist. On the
+# same base at 850 MHz, partition 2's bus kept +47 ps at repair and came out at -10 ps routed with the
+# estimates that the extraction rules foretell, and kept +16 ps and came out at +80 ps with the
+# layer values. The ECO therefore keeps the layer values, whose excess covers the buses' routes.
+set estimates_from_rules 0
