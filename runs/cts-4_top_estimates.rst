@@ -116,6 +116,11 @@ sample inputs re-timed by the ECO           none (850 MHz)      0, against 123
 top instances added, moved or resized       970, against 980    928, against 1,724
 ==========================================  ==================  ==================
 
+A probe session of the top that sourced the flow's common script without the hook file
+(``PNR_HOOKS`` unset) stopped as it should, at its first reading of the constraints::
+
+  Error: sig.tcl, 7 estimates: the settings ask for estimates by the extraction rules, and no hook file gives them
+
 Sign-off's ``slack`` check passed on both ECO layouts (36 of 36 items each); its figures were not
 kept, because the runs were stopped when the release run started. The flow change is commit
 0a776e8 (with the hook in 6caced6); the partitions do not change.
