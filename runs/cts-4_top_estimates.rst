@@ -119,7 +119,7 @@ top instances added, moved or resized       970, against 980    928, against 1,7
 A probe session of the top that sourced the flow's common script without the hook file
 (``PNR_HOOKS`` unset) stopped as it should, at its first reading of the constraints::
 
-  Error: sig.tcl, 7 estimates: the settings ask for estimates by the extraction rules, and no hook file gives them
+  estimates: the settings ask for estimates by the extraction rules, and no hook file gives them
 
 Sign-off's ``slack`` check passed on both ECO layouts (36 of 36 items each); its figures were not
 kept, because the runs were stopped when the release run started. The flow change is commit
