@@ -15,14 +15,16 @@ Each revision comes in two speed grades: release 1.0's 850 MHz, which the sectio
 ============ ======================= ============================== ===========================================
 Revision     Top layout              Constraints                    Sign-off
 ============ ======================= ============================== ===========================================
-base         ``build/mlse_bank``     ``mlse_bank_{func,shift}``     signoff-6 (02c90bf), SIGNOFF PASS
-eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` signoff-6 (02c90bf), SIGNOFF PASS
+base         ``build/mlse_bank``     ``mlse_bank_{func,shift}``     signoff-9 (0a776e8), SIGNOFF PASS
+eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` signoff-9 (0a776e8), SIGNOFF PASS
 ============ ======================= ============================== ===========================================
 
-The partition is the same in both, signed off in the same run, signoff-6 (02c90bf), which built all three
-levels from a clean checkout (``runs/signoff-6_release_run.rst``). Release 1.1's run, signoff-8 (ba55777,
-``runs/signoff-8_release_1_1.rst``), built and signed them off again with every recorded figure unchanged,
-and built their hand-off beside the 950 MHz grade's. Constraint names are those of
+The partition is the same in both. Release 1.0 (02c90bf) signed all three levels off in signoff-6
+(``runs/signoff-6_release_run.rst``). Release 1.1 (0a776e8) keeps release 1.0's partition, byte for byte, and
+lays the top and its ECO revision out again with the top's estimates from the clock tree on (run record
+cts-4); its run, signoff-9 (``runs/signoff-9_release_1_1.rst``), built and signed off all three levels of
+both grades from a clean checkout and built the four hand-off folders. The figures below are release 1.1's,
+from signoff-9; release 1.0's own figures stand in the README. Constraint names are those of
 ``constraints/*.sdc``.
 
 Pins
@@ -115,15 +117,15 @@ partition's clock pin on its south edge. ``hclk`` has an ordinary tree inside th
 
 The port budgets count from the mean clock arrival at the bank's own registers, not from the pin. The chip's
 tree must therefore treat each clock pin as a sink with that insertion delay, so that the registers on both
-sides of a port see the clock together. The top's timing views carry it as a clock tree path. Signoff-6
-measured these mean arrivals at the base revision (the ECO revision's ``clk`` arrivals are 0.643, 0.521 and
-0.450 ns, its ``hclk`` arrivals the same):
+sides of a port see the clock together. The top's timing views carry it as a clock tree path. Signoff-9
+measured these mean arrivals at the base revision (the ECO revision's ``clk`` arrivals are 0.667, 0.539 and
+0.463 ns, its ``hclk`` arrivals the same):
 
 ======== ========= ========= =========
 Clock    SS        TT        FF
 ======== ========= ========= =========
-``clk``  0.641 ns  0.520 ns  0.449 ns
-``hclk`` 0.124 ns  0.093 ns  0.077 ns
+``clk``  0.664 ns  0.536 ns  0.461 ns
+``hclk`` 0.121 ns  0.091 ns  0.075 ns
 ======== ========= ========= =========
 
 Resets
@@ -167,11 +169,11 @@ every M7 strap, so the chip grid's own drop from the bumps to M7 comes on top of
 ================================ ========================== =========================================
 Figure                           Value                      Run
 ================================ ========================== =========================================
-bank power, workload at TT       274.0 mW (ECO 274.0 mW)    signoff-6
-of which partitions              8 x 33.56 mW               signoff-6 (the configuration's figure)
-partition power, its own run     33.58 mW                   signoff-6
-static drop, top                 0.60% (VDD), 0.59% (VSS)   signoff-6, both revisions
-static drop, partition           0.61% (VDD), 0.59% (VSS)   signoff-6
+bank power, workload at TT       273.7 mW (ECO 273.8 mW)    signoff-9
+of which partitions              8 x 33.56 mW               signoff-9 (the configuration's figure)
+partition power, its own run     33.58 mW                   signoff-9
+static drop, top                 0.60% (VDD), 0.59% (VSS)   signoff-9, both revisions
+static drop, partition           0.61% (VDD), 0.59% (VSS)   signoff-9
 ================================ ========================== =========================================
 
 At 274 mW the bank draws about 390 mA. The power is an estimate. The SRAM has a typical view only, and each
@@ -231,22 +233,22 @@ widens the sample, estimate and decision budgets to 50%, with buffers as the onl
 provisions"). No flop is added, the partitions keep their GDS, LEF, views and netlist, and the top's clock tree
 is frozen. The AHB-Lite and scan budgets stay as in the base.
 
-Sign-off figures of the two revisions, both from signoff-6 (02c90bf):
+Sign-off figures of the two revisions, both from signoff-9 (0a776e8):
 
 ====================================== ===================== =====================
 Figure                                 base                  eco
 ====================================== ===================== =====================
-setup slack, func, SS                  +0.137 ns             +0.045 ns
+setup slack, func, SS                  +0.186 ns             +0.070 ns
 worst setup path                       ``scan_in[6]`` in     ``est_power[8]`` in
-decision outputs, setup at SS          +0.218 ns (40%)       +0.185 ns (50%)
-hold slack, SS / FF                    +0.027 / +0.011 ns    +0.032 / +0.011 ns
+decision outputs, setup at SS          +0.193 ns (40%)       +0.147 ns (50%)
+hold slack, SS / FF                    +0.043 / +0.012 ns    +0.043 / +0.012 ns
 static drop, VDD / VSS                 0.60% / 0.59%         0.60% / 0.59%
-power, workload at TT                  273.96 mW             274.03 mW
-placed standard cells of the top       11,844                11,584
-instances added / moved / resized      --                    392 / 274 / 314 (980 of 2,000)
-instances removed                      --                    652 (repeaters of the old paths)
+power, workload at TT                  273.72 mW             273.82 mW
+placed standard cells of the top       11,181                11,019
+instances added / moved / resized      --                    386 / 272 / 312 (970 of 2,000)
+instances removed                      --                    548 (repeaters of the old paths)
 clock tree, logic, outline, ports      --                    0 changes each (frozen check)
-flat timing, setup / hold              +47.4 / +12.2 ps      +32.8 / +10.9 ps
+flat timing, setup / hold              +47.4 / +12.2 ps      +45.5 / +12.2 ps
 ====================================== ===================== =====================
 
 The ECO's run record (``runs/eco-1_east_decisions.rst``) gives each partition's decision slack before and after
@@ -259,10 +261,10 @@ The faster grade is the same bank with the core clock at 950 MHz: the same pins,
 resets, scan and revisions, from the same RTL. What changes for chip integration is the core clock, the budgets
 that follow it in ps, the clock arrivals and the power. Its levels were first signed off in signoff-7
 (``runs/signoff-7_grade_950.rst``): partition at e87cb84, base top at ed906d2, ECO revision at 0fa0daa, each
-SIGNOFF PASS. Release 1.1 is commit ba55777: its run signoff-8 (``runs/signoff-8_release_1_1.rst``) built and
-signed off both grades from one clean checkout, each of the six configurations SIGNOFF PASS, with the grade's
-figures equal to signoff-7's, and built the four hand-off folders (``build/handoff`` and
-``build/handoff_950``, base and eco in each). The figures below name signoff-7, which made them first.
+SIGNOFF PASS. Release 1.1 is commit 0a776e8: its run signoff-9 (``runs/signoff-9_release_1_1.rst``) built and
+signed off both grades from one clean checkout, each of the six configurations SIGNOFF PASS, and built the four
+hand-off folders (``build/handoff`` and ``build/handoff_950``, base and eco in each). The figures below are
+signoff-9's.
 
 =========== ========= =================== ================= ==============================================
 Clock       Port      ``func``            ``shift``         Change from release 1.0
@@ -291,26 +293,26 @@ every port in ``shift``             own   40% of 10 ns (4,000 ps)          as ba
 The grade's partition clocks its own registers as release 1.0's does; its timing views carry that insertion.
 Mean ``clk`` arrivals at the bank's registers: sign-off's figure at SS, and the layout flow's clock reports on
 its own extraction at the three corners (``build/grade_950/LEVEL/clock_final_CORNER.txt``), which read about
-25 ps earlier at SS than sign-off:
+35 ps earlier at SS than sign-off:
 
 ======================== ============ ========= ========= =========
 Revision                 sign-off SS  flow SS   flow TT   flow FF
 ======================== ============ ========= ========= =========
-base, ``clk``            0.636 ns     0.610 ns  0.491 ns  0.422 ns
-eco, ``clk``             0.646 ns     0.613 ns  0.493 ns  0.424 ns
-both, ``hclk``           --           0.120 ns  0.090 ns  0.075 ns
+base, ``clk``            0.653 ns     0.618 ns  0.494 ns  0.422 ns
+eco, ``clk``             0.660 ns     0.622 ns  0.497 ns  0.424 ns
+both, ``hclk``           --           0.120 ns  0.089 ns  0.072 ns
 ======================== ============ ========= ========= =========
 
-Power and drop of the grade, from signoff-7 (workload at TT, SRAMs on their typical view plus 3 mW each):
+Power and drop of the grade, from signoff-9 (workload at TT, SRAMs on their typical view plus 3 mW each):
 
 ================================ ========================== =========================================
 Figure                           Value                      Run
 ================================ ========================== =========================================
-bank power                       293.28 mW (ECO 293.27 mW)  signoff-7
-of which partitions              8 x 35.88 mW               signoff-7 (the configuration's figure)
-partition power, its own run     35.88 mW                   signoff-7
-static drop, top                 0.64% (VDD), 0.63% (VSS)   signoff-7, both revisions
-static drop, partition           0.64% (VDD), 0.62% (VSS)   signoff-7
+bank power                       292.96 mW (ECO 293.04 mW)  signoff-9
+of which partitions              8 x 35.88 mW               signoff-9 (the configuration's figure)
+partition power, its own run     35.88 mW                   signoff-9
+static drop, top                 0.64% (VDD), 0.63% (VSS)   signoff-9, both revisions
+static drop, partition           0.64% (VDD), 0.62% (VSS)   signoff-9
 ================================ ========================== =========================================
 
 At 293 mW the bank draws about 420 mA at 0.7 V. The chip grid's own drop to M7 comes on top, as in release 1.0.
@@ -374,7 +376,7 @@ What is not covered
 -------------------
 
 * The rule deck samples windows of each die: 273 of the top's 1,365 windows at each revision and 36 of the
-  partition's 120, in signoff-6. Windows outside that draw are unchecked.
+  partition's 120, in signoff-6 and again in signoff-9. Windows outside that draw are unchecked.
 * The SRAM (``fakeram7_128x64``) has no layout. Its cells are empty in both GDS files and were judged by their
   LEF pins, so the chip must merge a real SRAM layout before tape-out.
 * Power, drop and every path into an SRAM rest on the SRAM's typical view.

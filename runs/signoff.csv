@@ -2,69 +2,69 @@ name,figure,value
 mlse_bank,bench_cycles,2990
 mlse_bank,bench_decisions_per_cycle,4.8
 mlse_bank,bench_latency_cycles,246
-mlse_bank,cell_area_um2,1486.4
+mlse_bank,cell_area_um2,1407.6
 mlse_bank,core_area_um2,126825
 mlse_bank,die_area_um2,129074
 mlse_bank,excepted_endpoints,1420
 mlse_bank,exceptions,16
-mlse_bank,hold_slack_ns,0.011103
+mlse_bank,hold_slack_ns,0.012067
 mlse_bank,max_delays_ns,1.176
 mlse_bank,period_ns,1.176
-mlse_bank,power_mw,273.958
-mlse_bank,setup_slack_ns,0.136658
+mlse_bank,power_mw,273.72
+mlse_bank,setup_slack_ns,0.18588
 mlse_bank,synth_cells,4815
 mlse_bank,timed_endpoints,8938
-mlse_bank,wire_length_um,146477
+mlse_bank,wire_length_um,153846
 mlse_bank_950,bench_cycles,3035
 mlse_bank_950,bench_decisions_per_cycle,4.8
 mlse_bank_950,bench_latency_cycles,246
-mlse_bank_950,cell_area_um2,1506.6
+mlse_bank_950,cell_area_um2,1387.21
 mlse_bank_950,core_area_um2,126825
 mlse_bank_950,die_area_um2,129074
 mlse_bank_950,excepted_endpoints,1420
 mlse_bank_950,exceptions,16
-mlse_bank_950,hold_slack_ns,0.010058
+mlse_bank_950,hold_slack_ns,0.010438
 mlse_bank_950,max_delays_ns,1.052
 mlse_bank_950,period_ns,1.052
-mlse_bank_950,power_mw,293.277
-mlse_bank_950,setup_slack_ns,0.116221
+mlse_bank_950,power_mw,292.962
+mlse_bank_950,setup_slack_ns,0.142094
 mlse_bank_950,synth_cells,4814
 mlse_bank_950,timed_endpoints,8938
-mlse_bank_950,wire_length_um,141539
+mlse_bank_950,wire_length_um,137347
 mlse_bank_eco,bench_cycles,2990
 mlse_bank_eco,bench_decisions_per_cycle,4.8
 mlse_bank_eco,bench_latency_cycles,246
-mlse_bank_eco,cell_area_um2,1457.66
+mlse_bank_eco,cell_area_um2,1396.41
 mlse_bank_eco,core_area_um2,126825
 mlse_bank_eco,die_area_um2,129074
-mlse_bank_eco,eco_cells,980
+mlse_bank_eco,eco_cells,970
 mlse_bank_eco,excepted_endpoints,1420
 mlse_bank_eco,exceptions,16
-mlse_bank_eco,hold_slack_ns,0.01083
+mlse_bank_eco,hold_slack_ns,0.012067
 mlse_bank_eco,max_delays_ns,1.176
 mlse_bank_eco,period_ns,1.176
-mlse_bank_eco,power_mw,274.035
-mlse_bank_eco,setup_slack_ns,0.04505
+mlse_bank_eco,power_mw,273.825
+mlse_bank_eco,setup_slack_ns,0.070224
 mlse_bank_eco,synth_cells,4815
 mlse_bank_eco,timed_endpoints,8938
-mlse_bank_eco,wire_length_um,159947
+mlse_bank_eco,wire_length_um,167398
 mlse_bank_eco_950,bench_cycles,3035
 mlse_bank_eco_950,bench_decisions_per_cycle,4.8
 mlse_bank_eco_950,bench_latency_cycles,246
-mlse_bank_eco_950,cell_area_um2,1462.97
+mlse_bank_eco_950,cell_area_um2,1368.86
 mlse_bank_eco_950,core_area_um2,126825
 mlse_bank_eco_950,die_area_um2,129074
-mlse_bank_eco_950,eco_cells,1724
+mlse_bank_eco_950,eco_cells,928
 mlse_bank_eco_950,excepted_endpoints,1420
 mlse_bank_eco_950,exceptions,16
-mlse_bank_eco_950,hold_slack_ns,0.010361
+mlse_bank_eco_950,hold_slack_ns,0.010438
 mlse_bank_eco_950,max_delays_ns,1.052
 mlse_bank_eco_950,period_ns,1.052
-mlse_bank_eco_950,power_mw,293.273
-mlse_bank_eco_950,setup_slack_ns,0.03021
+mlse_bank_eco_950,power_mw,293.043
+mlse_bank_eco_950,setup_slack_ns,0.018679
 mlse_bank_eco_950,synth_cells,4814
 mlse_bank_eco_950,timed_endpoints,8938
-mlse_bank_eco_950,wire_length_um,155106
+mlse_bank_eco_950,wire_length_um,150970
 mlse_detector,bench_cycles,2990
 mlse_detector,bench_decisions_per_cycle,4.8
 mlse_detector,bench_latency_cycles,246
