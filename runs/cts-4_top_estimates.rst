@@ -122,7 +122,10 @@ A probe session of the top that sourced the flow's common script without the hoo
   estimates: the settings ask for estimates by the extraction rules, and no hook file gives them
 
 Sign-off's ``slack`` check passed on both ECO layouts (36 of 36 items each); its figures were not
-kept, because the runs were stopped when the release run started. The flow change is commit
+kept, because the runs were stopped when the release run started. The release run signoff-9 built the same
+ECO layouts (``final.def`` identical) and signed them off at +0.070 ns (850 MHz) and +0.019 ns (950 MHz,
+``est_power[11]``) of setup at SS; at 950 MHz that is 11 ps less than release 1.1's earlier run, signoff-8
+(+0.030 ns, on a sample input), although the flow's own figure rose from +19.2 to +24.6 ps. The flow change is commit
 0a776e8 (with the hook in 6caced6); the partitions do not change.
 
 What stays open
