@@ -15,16 +15,18 @@ Each revision comes in two speed grades: release 1.0's 850 MHz, which the sectio
 ============ ======================= ============================== ===========================================
 Revision     Top layout              Constraints                    Sign-off
 ============ ======================= ============================== ===========================================
-base         ``build/mlse_bank``     ``mlse_bank_{func,shift}``     signoff-9 (0a776e8), SIGNOFF PASS
-eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` signoff-9 (0a776e8), SIGNOFF PASS
+base         ``build/mlse_bank``     ``mlse_bank_{func,shift}``     signoff-10 (b5f10bb), SIGNOFF PASS
+eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` signoff-10 (b5f10bb), SIGNOFF PASS
 ============ ======================= ============================== ===========================================
 
 The partition is the same in both. Release 1.0 (02c90bf) signed all three levels off in signoff-6
-(``runs/signoff-6_release_run.rst``). Release 1.1 (0a776e8) keeps release 1.0's partition, byte for byte, and
+(``runs/signoff-6_release_run.rst``). Release 1.1 (b5f10bb) keeps release 1.0's partition, byte for byte, and
 lays the top and its ECO revision out again with the top's estimates from the clock tree on (run record
-cts-4); its run, signoff-9 (``runs/signoff-9_release_1_1.rst``), built and signed off all three levels of
-both grades from a clean checkout and built the four hand-off folders. The figures below are release 1.1's,
-from signoff-9; release 1.0's own figures stand in the README. Constraint names are those of
+cts-4, flow change 0a776e8). Its run, signoff-10 (``runs/signoff-10_release_1_1.rst``), built and signed
+off all three levels of both grades from a clean checkout of b5f10bb with the sign-off command's release
+bars, and built the four hand-off folders; it repeated every figure of signoff-9 (at 0a776e8, record
+``runs/signoff-9_release_1_1.rst``), which the figures below quote. Release 1.0's own figures stand in the
+README. Constraint names are those of
 ``constraints/*.sdc``.
 
 Pins
@@ -233,7 +235,7 @@ widens the sample, estimate and decision budgets to 50%, with buffers as the onl
 provisions"). No flop is added, the partitions keep their GDS, LEF, views and netlist, and the top's clock tree
 is frozen. The AHB-Lite and scan budgets stay as in the base.
 
-Sign-off figures of the two revisions, both from signoff-9 (0a776e8):
+Sign-off figures of the two revisions, both from signoff-9 (0a776e8), repeated by signoff-10 (b5f10bb):
 
 ====================================== ===================== =====================
 Figure                                 base                  eco
@@ -261,10 +263,10 @@ The faster grade is the same bank with the core clock at 950 MHz: the same pins,
 resets, scan and revisions, from the same RTL. What changes for chip integration is the core clock, the budgets
 that follow it in ps, the clock arrivals and the power. Its levels were first signed off in signoff-7
 (``runs/signoff-7_grade_950.rst``): partition at e87cb84, base top at ed906d2, ECO revision at 0fa0daa, each
-SIGNOFF PASS. Release 1.1 is commit 0a776e8: its run signoff-9 (``runs/signoff-9_release_1_1.rst``) built and
-signed off both grades from one clean checkout, each of the six configurations SIGNOFF PASS, and built the four
-hand-off folders (``build/handoff`` and ``build/handoff_950``, base and eco in each). The figures below are
-signoff-9's.
+SIGNOFF PASS. Release 1.1 is commit b5f10bb: its run signoff-10 (``runs/signoff-10_release_1_1.rst``) built
+and signed off both grades from one clean checkout with the release bars, each of the six configurations
+SIGNOFF PASS, and built the four hand-off folders (``build/handoff`` and ``build/handoff_950``, base and eco
+in each). The figures below are signoff-9's (0a776e8), which signoff-10 repeated.
 
 =========== ========= =================== ================= ==============================================
 Clock       Port      ``func``            ``shift``         Change from release 1.0
