@@ -172,13 +172,28 @@ mutants:
 selftest: place-detector
 	python3 scripts/selftest.py
 
-# Continuous integration: function, model, partition flow to routing with its
-# equivalence proof on the placed netlist, early sign-off at both levels, the four-state
-# runs, coverage and mutants, and the same early steps for the 950 MHz grade.
-.PHONY: ci
+# Continuous integration: model and bench checks first; then three chains side by side, each
+# with four threads at most: the partition's flow to placement with its equivalence proof on the
+# placed netlist and early sign-off at both levels (this log), the four-state runs, coverage and
+# mutants (log in ci_function.log), and the 950 MHz grade's early steps (log in ci_grade_950.log).
+# The function chain reads only the RTL and the bench, and the grade builds in its own folder.
+.PHONY: ci ci-flow ci-function
 ci:
 	$(MAKE) model-check
 	$(MAKE) bench
+	@echo "ci: the four-state runs and mutants run beside the flow, log in $(BUILD)/ci_function.log;" \
+	  "the 950 MHz grade's steps too, log in $(BUILD)/ci_grade_950.log"
+	@$(MAKE) --no-print-directory ci-function > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-grade GRADE=950 > $(BUILD)/ci_grade_950.log 2>&1 & grade=$$!; \
+	status=0; \
+	$(MAKE) ci-flow || status=1; \
+	wait $$function || { tail -n 30 $(BUILD)/ci_function.log; echo "ci: the four-state runs or mutants failed"; status=1; }; \
+	grep -h "^PASS\|^FAIL\|^SIGNOFF" $(BUILD)/ci_function.log || true; \
+	wait $$grade || { tail -n 30 $(BUILD)/ci_grade_950.log; echo "ci: the 950 MHz grade's steps failed"; status=1; }; \
+	grep -h "^SIGNOFF" $(BUILD)/ci_grade_950.log || true; \
+	exit $$status
+
+ci-flow:
 	$(MAKE) place-detector
 	$(MAKE) equiv-detector NETLIST=$(BUILD)/mlse_detector/5_detail_place.v
 	$(MAKE) early-detector EARLY_DETECTOR=$(BUILD)/mlse_detector/5_detail_place.def
@@ -186,13 +201,11 @@ ci:
 	$(MAKE) early-bank
 	$(MAKE) selftest
 	$(MAKE) grade-designs-check
-	@echo "ci: the 950 MHz grade's steps run beside the four-state runs and the mutants, log in $(BUILD)/ci_grade_950.log"
-	@$(MAKE) --no-print-directory ci-grade GRADE=950 > $(BUILD)/ci_grade_950.log 2>&1 & grade=$$!; \
-	status=0; \
-	$(MAKE) sim-bench && $(MAKE) reset-check && $(MAKE) mutants || status=1; \
-	wait $$grade || { tail -n 30 $(BUILD)/ci_grade_950.log; echo "ci: the 950 MHz grade's steps failed"; status=1; }; \
-	grep -h "^SIGNOFF" $(BUILD)/ci_grade_950.log || true; \
-	exit $$status
+
+ci-function:
+	$(MAKE) sim-bench
+	$(MAKE) reset-check
+	$(MAKE) mutants
 
 # The faster grade in CI: its lock and design checks, its partition placed and routed for the
 # views, and its early sign-off at both levels
