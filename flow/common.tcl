@@ -200,6 +200,52 @@ proc repair_limits {} {
   read_constraints
 }
 
+# Setup repair takes none of the cells that the level names in
+# setup_repair_dont_use (the hold cells, HB*, in the faster grade's
+# partition); hold repair still does. The stages before the clock tree repair
+# setup and limits alone, and bar the cells from their start, since
+# timing-driven placement repairs too. The later stages bar them around each
+# setup repair.
+set ::setup_cells_barred 0
+proc setup_repair_cells {} {
+  set cells {}
+  if {![info exists ::setup_repair_dont_use]} {
+    return $cells
+  }
+  foreach pattern $::setup_repair_dont_use {
+    set matched [get_lib_cells -quiet */$pattern]
+    if {![llength $matched]} {
+      error "setup repair: no library cell matches $pattern"
+    }
+    lappend cells {*}$matched
+  }
+  return $cells
+}
+
+proc bar_setup_repair_cells {} {
+  set cells [setup_repair_cells]
+  if {[llength $cells]} {
+    set_dont_use $cells
+    set ::setup_cells_barred 1
+    puts "setup repair: [llength $cells] library cells barred ($::setup_repair_dont_use)"
+  }
+}
+
+proc repair_setup {args} {
+  if {$::setup_cells_barred} {
+    repair_timing -setup {*}$args
+    return
+  }
+  set cells [setup_repair_cells]
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+  repair_timing -setup {*}$args
+  if {[llength $cells]} {
+    unset_dont_use $cells
+  }
+}
+
 proc load_stage {database} {
   read_views
   read_db [file join $::results $database]

@@ -124,14 +124,14 @@ report_clock_skew -hold
 
 # Repair
 repair_limits
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # Hold buffers can be weak cells on long nets, so limits are repaired again.
 repair_limits
 join_groups
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_groups
 detailed_placement

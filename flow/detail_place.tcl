@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 load_stage 4_scan_stitch.odb
+bar_setup_repair_cells
 
 # Stitching made new nets, some of them long, so they are buffered before
 # the cells are legalized.
@@ -10,7 +11,7 @@ repair_design
 
 # Scan hops are timed in mission mode too, because the scan flop's SI arc
 # has no condition on SE.
-repair_timing -setup
+repair_setup
 global_connect
 detailed_placement
 
@@ -18,7 +19,7 @@ detailed_placement
 # on paths of the west block, so setup is repaired once more on the legal
 # places.
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement
 check_placement -verbose
 check_macros

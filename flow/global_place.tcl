@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 load_stage 2_scan.odb
+bar_setup_repair_cells
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 global_connect

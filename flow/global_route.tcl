@@ -13,7 +13,7 @@ report_slack 7_global_route_start -global_routing
 # Repair
 global_route -start_incremental
 repair_limits
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_limits
 join_groups
