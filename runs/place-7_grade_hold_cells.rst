@@ -83,7 +83,13 @@ The 850 MHz partition, built with the changed scripts from release 1.1's netlist
 ``final.def`` and ``final.v`` byte-identical to signoff-10's, since its ``setup_repair_dont_use``
 is empty. The grade's three layouts, built twice from the final scripts, were identical.
 
-Kept: try 4, in ``flow/common.tcl`` (``bar_setup_repair_cells`` and ``repair_setup``), the stage
-scripts, and ``setup_repair_dont_use`` in ``flow/mlse_detector/settings.tcl``. The grade's figures in
-``runs/signoff.csv`` were renewed from these layouts by ``signoff run ... --record`` with the checks
-that make them; the release run signs all six configurations off.
+Outcome
+-------
+
+Try 4 went into the flow (776c067: ``bar_setup_repair_cells`` and ``repair_setup`` in ``flow/common.tcl``, the
+stage scripts, and ``setup_repair_dont_use`` in ``flow/mlse_detector/settings.tcl``), and the grade's figures
+in ``runs/signoff.csv`` were renewed from these layouts (2d878bd). The release run on that commit, signoff-11,
+signed off all six configurations but failed the grade's own flat-timing check at FF (-1.1 ps on AHB-Lite
+inputs of the top, run record signoff-11). The procedures stay; the grade's ``setup_repair_dont_use`` is empty
+again, the grade's partition rebuilds byte-identical to release 1.1's (b5f10bb), and ``runs/signoff.csv`` holds
+release 1.1's figures again.

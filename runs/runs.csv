@@ -45,3 +45,4 @@ signoff-9,2026-12-24,all six,sign-off,0.066/0.186/0.070/0.060/0.142/0.019,0.000,
 signoff-10,2026-12-24,all six,sign-off,0.066/0.186/0.070/0.060/0.142/0.019,0.000,0.012/0.012/0.012/0.008/0.010/0.010,,0,11759/129074,b5f10bb,release 1.1 run from a clean checkout with --release and the record compared: both grades side by side (THREADS=4 each); SIGNOFF PASS at all six configurations (record passed); every step passed; figures equal to signoff-9; extra rule-deck draws on the 850 MHz partition (seeds 2-13) and top (seeds 2-3) passed
 drc-1,2026-12-24,mlse_detector_950/mlse_bank_950/mlse_bank_eco/mlse_bank_eco_950,rule deck,,,,,0,,b5f10bb,further rule-deck draws on release 1.1's layouts (signoff-10's GDS): partition 950 seeds 2-9 (94 of 120 windows with the run's draw); 950 top and both ECO revisions seeds 2-3 (571-576 of 1365); every draw passed
 place-7,2026-12-24,mlse_detector_950/mlse_bank_950/mlse_bank_eco_950,sign-off timing,0.071/0.103/0.010,0.000,0.009/0.011/0.011,,,4704/1412/1390,776c067,setup repair of the 950 MHz partition without hold cells (HB*): rebuffer HB 345 -> 0; partition setup +0.060 -> +0.071 ns; top and ECO laid out again on the new views (ECO est_power[1] +0.010 ns behind six hold cells of the top); 850 MHz layouts byte-identical; figures recorded by signoff --only ... --record
+signoff-11,2026-12-25,all six,sign-off,0.066/0.186/0.070/0.071/0.103/0.010,0.000,0.012/0.012/0.012/0.009/0.011/0.011,,0,11759/129074,2d878bd,release run with --release at 2d878bd (place-7 layouts at 950 MHz): SIGNOFF PASS at all six (record passed); 850 MHz every step passed; 950 MHz own flat-timing check failed (hold -1.1 ps at FF on haddr inputs of the top); not a release; the 950 MHz setting reverted, release 1.1 stays b5f10bb

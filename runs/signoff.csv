@@ -18,19 +18,19 @@ mlse_bank,wire_length_um,153846
 mlse_bank_950,bench_cycles,3035
 mlse_bank_950,bench_decisions_per_cycle,4.8
 mlse_bank_950,bench_latency_cycles,246
-mlse_bank_950,cell_area_um2,1411.85
+mlse_bank_950,cell_area_um2,1387.21
 mlse_bank_950,core_area_um2,126825
 mlse_bank_950,die_area_um2,129074
 mlse_bank_950,excepted_endpoints,1420
 mlse_bank_950,exceptions,16
-mlse_bank_950,hold_slack_ns,0.011373
+mlse_bank_950,hold_slack_ns,0.010438
 mlse_bank_950,max_delays_ns,1.052
 mlse_bank_950,period_ns,1.052
-mlse_bank_950,power_mw,292.893
-mlse_bank_950,setup_slack_ns,0.102545
-mlse_bank_950,synth_cells,4821
+mlse_bank_950,power_mw,292.962
+mlse_bank_950,setup_slack_ns,0.142094
+mlse_bank_950,synth_cells,4814
 mlse_bank_950,timed_endpoints,8938
-mlse_bank_950,wire_length_um,146755
+mlse_bank_950,wire_length_um,137347
 mlse_bank_eco,bench_cycles,2990
 mlse_bank_eco,bench_decisions_per_cycle,4.8
 mlse_bank_eco,bench_latency_cycles,246
@@ -51,20 +51,20 @@ mlse_bank_eco,wire_length_um,167398
 mlse_bank_eco_950,bench_cycles,3035
 mlse_bank_eco_950,bench_decisions_per_cycle,4.8
 mlse_bank_eco_950,bench_latency_cycles,246
-mlse_bank_eco_950,cell_area_um2,1389.58
+mlse_bank_eco_950,cell_area_um2,1368.86
 mlse_bank_eco_950,core_area_um2,126825
 mlse_bank_eco_950,die_area_um2,129074
-mlse_bank_eco_950,eco_cells,984
+mlse_bank_eco_950,eco_cells,928
 mlse_bank_eco_950,excepted_endpoints,1420
 mlse_bank_eco_950,exceptions,16
-mlse_bank_eco_950,hold_slack_ns,0.011369
+mlse_bank_eco_950,hold_slack_ns,0.010438
 mlse_bank_eco_950,max_delays_ns,1.052
 mlse_bank_eco_950,period_ns,1.052
-mlse_bank_eco_950,power_mw,292.971
-mlse_bank_eco_950,setup_slack_ns,0.009709
-mlse_bank_eco_950,synth_cells,4821
+mlse_bank_eco_950,power_mw,293.043
+mlse_bank_eco_950,setup_slack_ns,0.018679
+mlse_bank_eco_950,synth_cells,4814
 mlse_bank_eco_950,timed_endpoints,8938
-mlse_bank_eco_950,wire_length_um,160673
+mlse_bank_eco_950,wire_length_um,150970
 mlse_detector,bench_cycles,2990
 mlse_detector,bench_decisions_per_cycle,4.8
 mlse_detector,bench_latency_cycles,246
@@ -83,15 +83,15 @@ mlse_detector,wire_length_um,177458
 mlse_detector_950,bench_cycles,3035
 mlse_detector_950,bench_decisions_per_cycle,4.8
 mlse_detector_950,bench_latency_cycles,246
-mlse_detector_950,cell_area_um2,4704.06
+mlse_detector_950,cell_area_um2,4691.98
 mlse_detector_950,core_area_um2,11293.3
 mlse_detector_950,die_area_um2,11759.1
 mlse_detector_950,excepted_endpoints,0
 mlse_detector_950,exceptions,4
-mlse_detector_950,hold_slack_ns,0.008568
+mlse_detector_950,hold_slack_ns,0.007566
 mlse_detector_950,period_ns,1.052
-mlse_detector_950,power_mw,36.2134
-mlse_detector_950,setup_slack_ns,0.070553
+mlse_detector_950,power_mw,35.8847
+mlse_detector_950,setup_slack_ns,0.060414
 mlse_detector_950,synth_cells,30101
 mlse_detector_950,timed_endpoints,25922
-mlse_detector_950,wire_length_um,180823
+mlse_detector_950,wire_length_um,180448

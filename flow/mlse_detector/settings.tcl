@@ -96,16 +96,14 @@ set setup_margin 10
 # SRAM inputs ask for 50 ps of hold at every corner, so the extra margin
 # covers only the gap between estimates and extraction.
 set hold_margin 10
-# In the 950 MHz grade (MLSE_GRADE 950) setup repair takes no hold cell (HB*)
-# as a buffer; hold repair still does. Timing-driven placement's repair had
-# put 392 HB1xp67 on the grade's partition (345 of them left after routing);
-# with them barred, sign-off's setup at SS rose from +60 to +71 ps and hold
-# at FF stayed at +8 ps (run record place-7). Release 1.0's partition keeps
-# its repair as signed off.
+# Cells that setup repair may not take as buffers (see repair_setup in
+# flow/common.tcl). Empty in both grades of release 1.1. With {HB*} in the
+# 950 MHz grade (run record place-7), timing-driven placement's 392 hold cells
+# went away and the grade's partition gained 10 ps of setup, but on the new
+# views the top's own flat-timing check read -1.1 ps of hold at FF on the
+# AHB-Lite inputs (run record signoff-11), so release 1.1 keeps the layouts
+# that signoff-10 signed off.
 set setup_repair_dont_use {}
-if {[info exists ::env(MLSE_GRADE)] && $::env(MLSE_GRADE) == 950} {
-  set setup_repair_dont_use {HB*}
-}
 
 # Global routing
 set routing_adjustment 0.25
