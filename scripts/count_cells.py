@@ -9,8 +9,26 @@ from collections import Counter
 # Fillers and taps are no logic, and macros are counted apart.
 NOT_LOGIC = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
 
+# Hold cells (HB*) by the step that placed them, from the instance name the
+# router gives (its last hierarchical part)
+HOLD_CELL = re.compile(r"^HB\d")
+ROLES = (
+    ("hold repair", re.compile(r"^hold\d+$")),
+    ("setup repair", re.compile(r"^(rebuffer|split|clone|gate_clone)\d+$")),
+    ("limit repair", re.compile(r"^(load_slew|max_cap|max_length|wire|fanout)\d+$")),
+    ("port buffers", re.compile(r"^(input|output)\d+$")),
+)
 
-def components(path):
+
+def role(name):
+    leaf = name.replace("\\/", "/").split("/")[-1]
+    for label, pattern in ROLES:
+        if pattern.match(leaf):
+            return label
+    return "other"
+
+
+def components(path, hold=None):
     masters = Counter()
     expected = None
     inside = False
@@ -25,6 +43,8 @@ def components(path):
             if inside and line.lstrip().startswith("- "):
                 fields = line.split()
                 masters[fields[2]] += 1
+                if hold is not None and HOLD_CELL.match(fields[2]):
+                    hold[role(fields[1])] += 1
     if expected is None:
         sys.exit(f"count: no COMPONENTS section in {path}")
     if sum(masters.values()) != expected:
@@ -47,8 +67,9 @@ def main():
     parser.add_argument("--partition-master", default="mlse_detector")
     args = parser.parse_args()
 
-    part_logic, part_fill, part_blocks = split(components(args.partition), {args.sram})
-    top_logic, top_fill, top_blocks = split(components(args.top), {args.partition_master, args.sram})
+    part_hold, top_hold = Counter(), Counter()
+    part_logic, part_fill, part_blocks = split(components(args.partition, part_hold), {args.sram})
+    top_logic, top_fill, top_blocks = split(components(args.top, top_hold), {args.partition_master, args.sram})
     copies = top_blocks.get(args.partition_master, 0)
     if copies == 0:
         sys.exit(f"count: no {args.partition_master} instance in {args.top}")
@@ -59,6 +80,10 @@ def main():
     print(f"partitions {copies}")
     print(f"bank standard cells {part_logic * copies + top_logic}")
     print(f"bank SRAMs {srams}")
+    labels = [label for label, _ in ROLES] + ["other"]
+    for level, hold in (("partition", part_hold), ("top", top_hold)):
+        roles = ", ".join(f"{label} {hold[label]}" for label in labels)
+        print(f"{level} hold cells {sum(hold.values())}: {roles}")
 
 
 if __name__ == "__main__":
