@@ -97,13 +97,11 @@ set setup_margin 10
 # covers only the gap between estimates and extraction.
 set hold_margin 10
 # Cells that setup repair may not take as buffers (see repair_setup in
-# flow/common.tcl). Empty in both grades of release 1.1. With {HB*} in the
-# 950 MHz grade (run record place-7), timing-driven placement's 392 hold cells
-# went away and the grade's partition gained 10 ps of setup, but on the new
-# views the top's own flat-timing check read -1.1 ps of hold at FF on the
-# AHB-Lite inputs (run record signoff-11), so release 1.1 keeps the layouts
-# that signoff-10 signed off.
-set setup_repair_dont_use {}
+# flow/common.tcl): the hold cells, in both grades. Setup repair, mostly
+# timing-driven placement's own, had left 392 HB1xp67 in the 850 MHz
+# partition and 345 in the 950 MHz one (run record place-7). Hold repair
+# still takes them, and also sizes port buffers down to them.
+set setup_repair_dont_use {HB*}
 
 # Global routing
 set routing_adjustment 0.25
