@@ -103,6 +103,16 @@ SIGNOFF_FLAGS ?=
 signoff-detector: final-detector
 	signoff run signoff/mlse_detector$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mlse_detector$(GRADE_SUFFIX)
 
+# The top configurations take the partition's power from its own sign-off run of the same grade:
+# partition-power writes the figure into them, partition-power-check fails where they differ.
+PARTITION_POWER = python3 scripts/partition_power.py --report $(BUILD)/signoff/mlse_detector$(GRADE_SUFFIX)/report.json \
+  --config signoff/mlse_bank$(GRADE_SUFFIX).toml --config signoff/mlse_bank_eco$(GRADE_SUFFIX).toml
+.PHONY: partition-power partition-power-check
+partition-power:
+	$(PARTITION_POWER) --write
+partition-power-check:
+	$(PARTITION_POWER)
+
 # The top's level check needs the partition's whole run first.
 signoff-bank: final-bank
 	signoff run signoff/mlse_bank$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mlse_bank$(GRADE_SUFFIX)
@@ -111,7 +121,7 @@ signoff-bank: final-bank
 # and the hand-off: make signoff-grade GRADE=950. A failing step does not stop the later ones, so
 # that one run shows every miss; the target fails at the end if any step failed. The checks of the
 # RTL and of the project's own checks do not depend on the grade and run with release 1.0's.
-SIGNOFF_STEPS := signoff-detector signoff-bank signoff-eco cell-count own-checks own-checks-eco handoff
+SIGNOFF_STEPS := signoff-detector partition-power-check signoff-bank signoff-eco cell-count own-checks own-checks-eco handoff
 SIGNOFF_ONCE := own-checks-selftest selftest mutant-proofs mutant-proofs-selftest handoff-selftest grade-designs-check
 SIGNOFF_GRADE_STEPS = $(SIGNOFF_STEPS) $(if $(GRADE_SUFFIX),,$(SIGNOFF_ONCE))
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run the project's own layout checks on spoiled copies of their inputs; each must fail."""
 
+import json
 import os
 import re
 import subprocess
@@ -96,6 +97,25 @@ def main():
     stale.write_text(stale.read_text().replace('"period_ns": 1.052', '"period_ns": 1.176', 1))
     results.append(expect("grade designs stale", subprocess.run(grade_check, capture_output=True, text=True),
                           False, "out of date: "))
+
+    # partition power entry of a top configuration: equal to the sign-off figure passes, 0.02 mW apart fails
+    config = BUILD / "mlse_bank.toml"
+    config.write_text((ROOT / "signoff" / "mlse_bank.toml").read_text())
+    report = BUILD / "partition_report.json"
+    power_check = [sys.executable, str(ROOT / "scripts" / "partition_power.py"), "--report", str(report),
+                   "--config", str(config)]
+    written = re.search(r"^macro_mw\.mlse_detector\s*=\s*([0-9.]+)", config.read_text(), re.M)
+    if written is None:
+        print("selftest: no partition power entry in signoff/mlse_bank.toml")
+        results.append(False)
+    else:
+        power = float(written.group(1))
+        report.write_text(json.dumps({"top": "mlse_detector", "figures": {"power_mw": power + 0.001}}))
+        results.append(expect("partition power clean", subprocess.run(power_check, capture_output=True, text=True),
+                              True, "as the partition's sign-off gives"))
+        report.write_text(json.dumps({"top": "mlse_detector", "figures": {"power_mw": power + 0.02}}))
+        results.append(expect("partition power stale", subprocess.run(power_check, capture_output=True, text=True),
+                              False, "differ from"))
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

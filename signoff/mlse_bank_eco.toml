@@ -82,8 +82,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, so each partition's scan inputs are fed by the top flop before it on its chain, which the partition ignores while scan_en is 0"
 
-# Each copy of the partition draws what the partition's own whole run gives for the workload
-# (33.56 mW, its four SRAMs included), because its timing view carries no power.
+# Each copy of the partition draws the power that the partition's own sign-off run of this grade
+# gives for the workload, SRAMs included, because its timing view carries no power. The figure is
+# written and checked by scripts/partition_power.py (make partition-power, partition-power-check).
 [power]
 macro_mw.mlse_detector = 33.56
 
