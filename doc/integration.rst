@@ -225,7 +225,12 @@ of input slews. It carries no power. Paths into the SRAMs rest on the SRAM's typ
 the 5% that the library cells get.
 
 For flat timing across the hierarchy, read both netlists and link the top, then read the top's SPEF and each
-partition's with ``read_spef -path u_detector_P``. ``make flat-timing`` does this for the base revision, and ``make own-checks-eco`` for the ECO revision.
+partition's with ``read_spef -path u_detector_P``. The SDC must not be read on the flat design as it stands,
+because ``at_mean_arrival`` would then count the partitions' registers and pick another reference register
+than sign-off. Read it on the top with the partition's view and the top's parasitics, write the constraints
+out, and read those into the flat session. ``make flat-timing`` does this for the base revision, and ``make
+own-checks-eco`` for the ECO revision, in the open timer with OpenROAD's extraction. On paths wholly inside
+the top it gives sign-off's slack to 0.1 ps (run record flat-2).
 
 The ECO revision
 ----------------

@@ -46,3 +46,4 @@ signoff-10,2026-12-24,all six,sign-off,0.066/0.186/0.070/0.060/0.142/0.019,0.000
 drc-1,2026-12-24,mlse_detector_950/mlse_bank_950/mlse_bank_eco/mlse_bank_eco_950,rule deck,,,,,0,,b5f10bb,further rule-deck draws on release 1.1's layouts (signoff-10's GDS): partition 950 seeds 2-9 (94 of 120 windows with the run's draw); 950 top and both ECO revisions seeds 2-3 (571-576 of 1365); every draw passed
 place-7,2026-12-24,mlse_detector_950/mlse_bank_950/mlse_bank_eco_950,sign-off timing,0.071/0.103/0.010,0.000,0.009/0.011/0.011,,,4704/1412/1390,776c067,setup repair of the 950 MHz partition without hold cells (HB*): rebuffer HB 345 -> 0; partition setup +0.060 -> +0.071 ns; top and ECO laid out again on the new views (ECO est_power[1] +0.010 ns behind six hold cells of the top); 850 MHz layouts byte-identical; figures recorded by signoff --only ... --record
 signoff-11,2026-12-25,all six,sign-off,0.066/0.186/0.070/0.071/0.103/0.010,0.000,0.012/0.012/0.012/0.009/0.011/0.011,,0,11759/129074,2d878bd,release run with --release at 2d878bd (place-7 layouts at 950 MHz): SIGNOFF PASS at all six (record passed); 850 MHz every step passed; 950 MHz own flat-timing check failed (hold -1.1 ps at FF on haddr inputs of the top); not a release; the 950 MHz setting reverted, release 1.1 stays b5f10bb
+flat-2,2026-12-25,mlse_bank/mlse_bank_950,flat timing,,,,,,,dacc093,flat timing check in the open timer with OpenROAD's extraction and the top's constraints read with the partition as its view; worst paths inside the top equal to sign-off's to 0.1 ps (16 a top: release 1.1 at both grades and dacc093 at 950 MHz); the old check read -46 to +0.2 ps apart; self-test 6 of 6

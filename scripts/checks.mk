@@ -49,40 +49,75 @@ reset-check:
 	@grep "^reset check: passed" $(RESET_CHECK_LOG) || { tail -n 20 $(RESET_CHECK_LOG); echo "reset check: no verdict"; exit 1; }
 
 # flat timing
-# Each level brings its extracted parasitics once routed. Before that, the placed level's
-# parasitics are estimated from placement, and the report says so. Layout results are
-# order-only prerequisites, so that a check never starts a layout run.
+# Each routed level is extracted afresh, as sign-off extracts it, because the router's own
+# extraction puts about 9% less capacitance on the top's long clock nets (run record flat-2).
+# Before routing, the placed level's parasitics are estimated from placement, and the report says
+# so. The reference registers of the port delays are chosen in a session that sees the top with
+# the partition as its view, as sign-off does, and the flat session reads the constraints as
+# written there. Both sessions, and the extraction, run in the open timer that sign-off uses,
+# because the router's timer takes other reference registers and times an output against the
+# reference's early clock arrival. Layout results are order-only prerequisites, so that a check
+# never starts a layout run.
 FLAT_DIR := $(CHECKS_DIR)/flat
+# Sessions side by side, one thread each, about 5 GB each
+FLAT_JOBS ?= 2
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
 FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-$(corner)-$(mode)))
+FLAT_LAYOUT ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+FLAT_TIMER ?= sta -no_init -no_splash -threads $(THREADS) -exit
+FLAT_KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+FLAT_LEFS_mlse_detector = $(FLAT_KIT_LEFS)
+FLAT_LEFS_$(BANK_LEVEL) = $(FLAT_KIT_LEFS) $(PARTITION_DIR)/mlse_detector.lef
 level_routed = $(wildcard $(LAYOUT_ROOT)/$(1)/final.v)
-level_spef = $(if $(call level_routed,$(1)),$(firstword $(wildcard $(LAYOUT_ROOT)/$(1)/$(1)_$(2).spef) $(LAYOUT_ROOT)/$(1)/final.spef),$(FLAT_DIR)/$(1)_estimated.spef)
+level_spef = $(if $(call level_routed,$(1)),$(FLAT_DIR)/$(1)_extracted.spef,$(FLAT_DIR)/$(1)_estimated.spef)
 parasitics_kind = $(if $(call level_routed,$(1)),extracted,estimated)
-estimate_target = $(if $(call level_routed,$(1)),,flat-estimate-$(1))
+parasitics_target = $(if $(call level_routed,$(1)),flat-extract-$(1),flat-estimate-$(1))
 
-.PHONY: flat-estimate-mlse_detector flat-estimate-mlse_bank
-flat-estimate-mlse_detector flat-estimate-mlse_bank: flat-estimate-%: | $(LAYOUT_ROOT)/%/5_detail_place.odb
+.PHONY: flat-estimate-mlse_detector flat-estimate-$(BANK_LEVEL)
+flat-estimate-mlse_detector flat-estimate-$(BANK_LEVEL): flat-estimate-%: | $(LAYOUT_ROOT)/%/5_detail_place.odb
 	@mkdir -p $(FLAT_DIR)
 	LEVEL_DB=$(LAYOUT_ROOT)/$*/5_detail_place.odb SPEF_FILE=$(FLAT_DIR)/$*_estimated.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  ADDITIONAL_LIBS="$(if $(filter mlse_bank,$*),$(wildcard $(LAYOUT_ROOT)/mlse_detector/mlse_detector_slow.lib))" \
+	  ADDITIONAL_LIBS="$(if $(filter $(BANK_LEVEL),$*),$(wildcard $(PARTITION_DIR)/mlse_detector_slow.lib))" \
 	  $(PNR) scripts/estimate_parasitics.tcl > $(FLAT_DIR)/$*_estimate.log 2>&1 \
 	  || { tail -n 20 $(FLAT_DIR)/$*_estimate.log; rm -f $(FLAT_DIR)/$*_estimated.spef; exit 1; }
 
-# One session a corner and mode
+.PHONY: flat-extract-mlse_detector flat-extract-$(BANK_LEVEL)
+flat-extract-mlse_detector flat-extract-$(BANK_LEVEL): flat-extract-%: | $(LAYOUT_ROOT)/%/final.def
+	@mkdir -p $(FLAT_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(FLAT_LEFS_$*)" DEF_FILE=$(LAYOUT_ROOT)/$*/final.def \
+	  SPEF_FILE=$(FLAT_DIR)/$*_extracted.spef \
+	  $(FLAT_LAYOUT) scripts/flat_extract.tcl > $(FLAT_DIR)/$*_extract.log 2>&1 \
+	  || { tail -n 20 $(FLAT_DIR)/$*_extract.log; rm -f $(FLAT_DIR)/$*_extracted.spef; exit 1; }
+
+# Parasitics once for all sessions, then one session pair a corner and mode
+.PHONY: flat-parasitics
+flat-parasitics: | $(call level_netlist,$(BANK_LEVEL)) $(call level_netlist,mlse_detector)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(call parasitics_target,$(BANK_LEVEL)) \
+	  $(call parasitics_target,mlse_detector)
+
 define flat_session
 .PHONY: flat-$(1)-$(2)
-flat-$(1)-$(2): $(call estimate_target,$(BANK_LEVEL)) $(call estimate_target,mlse_detector) \
-  | $(call level_netlist,$(BANK_LEVEL)) $(call level_netlist,mlse_detector)
+flat-$(1)-$(2): | $(call level_netlist,$(BANK_LEVEL)) $(call level_netlist,mlse_detector)
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_DIR)/$(1)_$(2).txt
+	@rm -f $(FLAT_DIR)/$(1)_$(2).txt $(FLAT_DIR)/$(1)_$(2).sdc
+	@test -s $(call level_spef,$(BANK_LEVEL)) && test -s $(call level_spef,mlse_detector) \
+	  || { echo "flat timing: no parasitics, run make flat-parasitics first"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(1) FLAT_MODE=$(2) PARTITION_MODULE=mlse_detector \
+	  LEF_FILES="$(FLAT_LEFS_$(BANK_LEVEL))" TOP_NETLIST=$(call level_netlist,$(BANK_LEVEL)) \
+	  PARTITION_LIB=$(PARTITION_DIR)/mlse_detector_$(1).lib TOP_SPEF=$(call level_spef,$(BANK_LEVEL)) \
+	  PROPAGATED_CLOCKS=$(if $(call level_routed,$(BANK_LEVEL)),1,0) \
+	  SDC_FILE=constraints/$(BANK_SDC)_$(2).sdc FLAT_CONSTRAINTS=$(FLAT_DIR)/$(1)_$(2).sdc \
+	  $(FLAT_LAYOUT) scripts/flat_constraints.tcl > $(FLAT_DIR)/$(1)_$(2)_constraints.log 2>&1 \
+	  || { grep "rror" $(FLAT_DIR)/$(1)_$(2)_constraints.log; echo "flat timing: $(1) $(2) constraints failed"; exit 1; }
 	PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(1) FLAT_MODE=$(2) PARTITION_MODULE=mlse_detector PARTITION_COUNT=8 \
 	  TOP_NETLIST=$(call level_netlist,$(BANK_LEVEL)) PARTITION_NETLIST=$(call level_netlist,mlse_detector) \
-	  TOP_SPEF=$(call level_spef,$(BANK_LEVEL),$(1)) PARTITION_SPEF=$(call level_spef,mlse_detector,$(1)) \
+	  TOP_SPEF=$(call level_spef,$(BANK_LEVEL)) PARTITION_SPEF=$(call level_spef,mlse_detector) \
 	  PARASITICS="top $(call parasitics_kind,$(BANK_LEVEL)), partition $(call parasitics_kind,mlse_detector)" \
 	  PROPAGATED_CLOCKS=$(if $(call level_routed,$(BANK_LEVEL)),1,0) \
-	  SDC_FILE=constraints/$(BANK_SDC)_$(2).sdc FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).txt \
-	  $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
+	  SDC_FILE=$(FLAT_DIR)/$(1)_$(2).sdc FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).txt \
+	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
 	  || { grep "^$(1) $(2)\|rror" $(FLAT_DIR)/$(1)_$(2).log; echo "flat timing: $(1) $(2) failed"; exit 1; }
 	grep "^$(1) $(2)" $(FLAT_DIR)/$(1)_$(2).txt
 endef
@@ -91,7 +126,9 @@ $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat
 # Every session runs even when an earlier one fails, so that the summary is complete.
 .PHONY: flat-timing
 flat-timing:
-	@status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(FLAT_SESSIONS) || status=$$?; \
+	@status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-parasitics || status=$$?; \
+	test $$status -ne 0 || $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j $(FLAT_JOBS) --no-print-directory $(FLAT_SESSIONS) \
+	  THREADS=1 || status=$$?; \
 	grep -h " FAIL\| ps TNS" $(addprefix $(FLAT_DIR)/,$(addsuffix .txt,$(subst -,_,$(patsubst flat-%,%,$(FLAT_SESSIONS))))) 2>/dev/null || true; \
 	echo "flat timing: top $(call parasitics_kind,$(BANK_LEVEL)), partition $(call parasitics_kind,mlse_detector), status $$status"; \
 	exit $$status
@@ -103,8 +140,9 @@ own-checks: scan-check reset-check flat-timing
 # provides the crossing path to spoil, so its own verdict is not taken here.
 .PHONY: own-checks-selftest
 own-checks-selftest: | $(call level_netlist,mlse_bank) $(call level_netlist,mlse_detector)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-parasitics
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-slow-func || true
-	$(PYTHON) scripts/checks_selftest.py --simulator "$(SIM)" --router "$(PNR)" --checks-dir $(CHECKS_DIR)
+	$(PYTHON) scripts/checks_selftest.py --simulator "$(SIM)" --timer "$(FLAT_TIMER)" --checks-dir $(CHECKS_DIR)
 
 # Floorplan, pins and scan chains of a routed top revision, from its routed DEF and its own
 # layout settings

@@ -126,11 +126,11 @@ def flat_tests(args, build):
     results = []
     checks = ROOT / args.checks_dir / "flat"
     top_spef = checks / "mlse_bank_estimated.spef"
-    partition_spef = ROOT / "build" / "mlse_detector" / "mlse_detector_slow.spef"
-    if not (ROOT / "build" / "mlse_detector" / "final.v").exists():
-        partition_spef = checks / "mlse_detector_estimated.spef"
+    partition_spef = checks / "mlse_detector_estimated.spef"
+    if (ROOT / "build" / "mlse_detector" / "final.v").exists():
+        partition_spef = checks / "mlse_detector_extracted.spef"
     if (ROOT / "build" / "mlse_bank" / "final.v").exists():
-        top_spef = ROOT / "build" / "mlse_bank" / "final.spef"
+        top_spef = checks / "mlse_bank_extracted.spef"
     for needed in (top_spef, partition_spef):
         if not needed.exists():
             print(f"selftest: missing {needed}; run make flat-timing first")
@@ -145,7 +145,7 @@ def flat_tests(args, build):
     # path from there.
     def session(name, spef):
         run = dict(environment, TOP_SPEF=str(spef), FLAT_REPORT=str(build / f"flat_{name}.txt"))
-        return subprocess.run(shlex.split(args.router) + [str(ROOT / "scripts" / "flat_timing.tcl")],
+        return subprocess.run(shlex.split(args.timer) + [str(ROOT / "scripts" / "flat_timing.tcl")],
                               capture_output=True, text=True, env=run, cwd=ROOT)
 
     # The net that drives the worst crossing path into a partition is found from the clean run's report.
@@ -220,11 +220,11 @@ def flat_tests(args, build):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--simulator", default=os.environ.get("SIM", ""))
-    parser.add_argument("--router", default=os.environ.get("PNR", ""))
+    parser.add_argument("--timer", default="")
     parser.add_argument("--checks-dir", default="build/checks")
     args = parser.parse_args()
-    if not args.simulator or not args.router:
-        print("selftest: SIM and PNR must be set")
+    if not args.simulator or not args.timer:
+        print("selftest: the simulator and the timer must be given")
         return 1
     build = ROOT / args.checks_dir / "selftest"
     build.mkdir(parents=True, exist_ok=True)

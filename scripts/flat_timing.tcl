@@ -7,6 +7,16 @@ set partition_module $::env(PARTITION_MODULE)
 set report_file $::env(FLAT_REPORT)
 file delete -force $report_file
 
+# Messages of a command, caught to stop on any warning
+proc catch_begin {} {
+  sta::redirect_string_begin
+}
+proc catch_end {} {
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  return $messages
+}
+
 foreach name {PARASITICS PROPAGATED_CLOCKS PARTITION_COUNT} {
   if {![info exists ::env($name)]} {
     error "flat timing: $name is not set"
@@ -50,10 +60,10 @@ if {[llength $partitions] != $::env(PARTITION_COUNT)} {
 if {$::env(PROPAGATED_CLOCKS)} {
   set ::clock_tree_built 1
 }
-utl::teeStringBegin
+catch_begin
 read_sdc $::env(SDC_FILE)
-set messages [utl::teeStringEnd]
-if {[regexp -all -line {^\[(WARNING|ERROR)} $messages]} {
+set messages [catch_end]
+if {[regexp -all -line {^(\[(WARNING|ERROR)|Warning|Error)} $messages]} {
   error "flat timing: warnings while reading $::env(SDC_FILE)"
 }
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
@@ -65,13 +75,13 @@ if {$::env(PROPAGATED_CLOCKS)} {
 # Parasitics of each level
 # A SPEF from another version of the netlist names nets or pins that are not
 # there, which the reader only warns about, so any warning stops the session.
-utl::teeStringBegin
+catch_begin
 read_spef $::env(TOP_SPEF)
 foreach partition $partitions {
   read_spef -path $partition $::env(PARTITION_SPEF)
 }
-set messages [utl::teeStringEnd]
-if {[regexp -all -line {^\[(WARNING|ERROR)} $messages]} {
+set messages [catch_end]
+if {[regexp -all -line {^(\[(WARNING|ERROR)|Warning|Error)} $messages]} {
   error "flat timing: warnings while reading the SPEF files"
 }
 
@@ -92,8 +102,10 @@ foreach line [split $annotation \n] {
   }
   if {[llength [get_pins -quiet $name]]} {
     if {[string match TIE* [get_property [get_cells -of_objects $objects] ref_name]]} continue
+    set net [get_nets -quiet -of_objects $objects]
+  } else {
+    set net [get_nets -quiet $name]
   }
-  set net [get_nets -quiet -of_objects $objects]
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     lappend missing $name
   }
@@ -210,11 +222,87 @@ foreach {check delay} {setup max hold min} {
   puts $report $line
 }
 
+
+# Each clock's reference register, as the constraints name it
+set references {}
+set stream [open $::env(SDC_FILE)]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> kind clock pin]} {
+    dict set references $clock $pin 1
+  }
+}
+close $stream
+foreach clock [lsort [dict keys $references]] {
+  set line "$corner $mode reference $clock: [join [dict keys [dict get $references $clock]] { }]"
+  puts $line
+  puts $report $line
+}
+
+# The worst path of each clock that lies wholly inside the top (from a top
+# port or register to a top port or register), for comparison with sign-off,
+# which times the partitions by their views
+proc in_partition {name partitions} {
+  foreach partition $partitions {
+    if {[string first "$partition/" $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+set top_endpoints {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  if {![in_partition [get_full_name $pin] $partitions]} {
+    lappend top_endpoints $pin
+  }
+}
+lappend top_endpoints {*}[all_outputs]
+set top_worst {}
+foreach {check delay} {setup max hold min} {
+  foreach path [find_timing_paths -to $top_endpoints -path_delay $delay -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {[in_partition $start $partitions]} continue
+    set clock [get_property $path endpoint_clock]
+    if {$clock eq ""} continue
+    set key "$check [get_name $clock]"
+    set slack [get_property $path slack]
+    if {![dict exists $top_worst $key] || $slack < [lindex [dict get $top_worst $key] 0]} {
+      dict set top_worst $key [list $slack $start [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+if {![dict size $top_worst]} {
+  error "flat timing: no path lies wholly inside the top"
+}
+foreach key [lsort [dict keys $top_worst]] {
+  lassign [dict get $top_worst $key] slack start end
+  set line [format "%s %s top %s: worst %.1f ps from %s to %s" $corner $mode $key $slack $start $end]
+  puts $line
+  puts $report $line
+}
+
 close $report
 
 # Worst crossing paths in full, for the record
 report_checks -through $boundary -path_delay max -format full -fields {capacitance slew} -digits 1 >> $report_file
 report_checks -through $boundary -path_delay min -format full -fields {capacitance slew} -digits 1 >> $report_file
+foreach key [lsort [dict keys $top_worst]] {
+  lassign $key check clock
+  lassign [dict get $top_worst $key] slack start end
+  set options {}
+  if {[llength [get_ports -quiet $start]]} {
+    lappend options -from [get_ports $start]
+  } else {
+    lappend options -through [get_pins $start]
+  }
+  if {[llength [get_ports -quiet $end]]} {
+    lappend options -to [get_ports $end]
+  } else {
+    lappend options -to [get_pins $end]
+  }
+  report_checks {*}$options -path_delay [dict get {setup max hold min} $check] \
+    -format full -fields {capacitance slew} -digits 1 >> $report_file
+}
 if {$failed} {
   error "flat timing: negative slack at $corner $mode"
 }
