@@ -13,8 +13,56 @@ report_slack 7_global_route_start -global_routing
 # Repair
 global_route -start_incremental
 repair_limits
-repair_setup -setup_margin $setup_margin
+set setup_options {}
+if {[info exists global_route_keeps_buffers] && $global_route_keeps_buffers} {
+  lappend setup_options -skip_buffer_removal
+}
+repair_setup -setup_margin $setup_margin {*}$setup_options
+
+# Hold repair also pads ends that already meet its margin. The buffer chains
+# of the level's unpadded_inputs are held through it wherever their paths meet
+# the margin at every corner.
+set held {}
+if {[info exists unpadded_inputs]} {
+  set ports [get_ports -quiet $unpadded_inputs]
+  if {![llength $ports]} {
+    error "hold repair: unpadded_inputs ($unpadded_inputs) matches no port"
+  }
+  set block [ord::get_db_block]
+  set open 0
+  foreach port $ports {
+    set slacks [lmap path [find_timing_paths -from $port -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+      get_property $path slack
+    }]
+    if {![llength $slacks] || [tcl::mathfunc::min {*}$slacks] < $hold_margin} {
+      incr open
+      continue
+    }
+    set pending [list [[$block findBTerm [get_full_name $port]] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[$net isDoNotTouch]} continue
+      $net setDoNotTouch 1
+      lappend held $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst isDoNotTouch] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        lappend held $inst
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend pending [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  puts "hold repair: [expr {[llength $ports] - $open}] of [llength $ports] unpadded inputs meet the margin, [llength $held] nets and cells held"
+}
 repair_timing -hold -hold_margin $hold_margin
+foreach object $held {
+  $object setDoNotTouch 0
+}
 repair_limits
 join_groups
 detailed_placement

@@ -132,6 +132,15 @@ set hold_margin 10
 
 # Global routing
 set routing_adjustment 0.25
+# Setup repair takes out no buffers here, because the limit repair after hold repair puts slow ones
+# back. In a trial of the 950 MHz top without hold pads (hold-1) 156 went out and 137 came back,
+# and partition 7's reset input fell to -48 ps at SS.
+set global_route_keeps_buffers 1
+# Hold repair at the global-route stage pads ends that already meet its margin. On release 1.1's
+# 950 MHz top it gave every sample and estimate input outside partition 0 another 7 to 25 ps at FF,
+# and their hold cells lie on the 950 MHz ECO's setup paths. These inputs meet the margin from the
+# clock-tree stage on, so they are held through that repair.
+set unpadded_inputs {eq_* est_valid est_subcarrier* est_power*}
 set antenna_diode {}
 
 # Detailed routing
