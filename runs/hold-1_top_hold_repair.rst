@@ -22,22 +22,16 @@ We followed two inputs of release 1.1's 950 MHz top through every hold repair ca
 sessions that ran the flow's own stage scripts on release 1.1's databases and reported the inputs
 before and after each call (SS and FF loaded, as in the flow). Hold slack at FF, in ps:
 
-===============================  ============================  =====================  ==================  ==================
-Call                             wires                         reference (launch)     ``eq_data_0[39]``   ``eq_data_7[22]``
-===============================  ============================  =====================  ==================  ==================
-clock tree, first repair         placement, rules' estimates   ``u_sample_stage_2     -54.6 -> +22.7      -43.9 -> +26.8
-                                                               .count_out[2]``, 386.7
-clock tree, second repair        same                          same                   +18.6 -> +18.6      +26.4 -> +26.4
-global route                     global routes                 ``u_reset_pipeline     +19.7 -> +19.7      +27.1 -> +42.7
-                                                               .stage[2].enable_q[7]``,
-                                                               387.6
-ECO repair (ECO revision)        placement, layer values       ``u_broadcast_pipeline +4.3                +25.8
-                                                               .stage[4].target_q[0]``,
-                                                               463.4
-finish stage                     router's extraction           same register, 380.2   +4.0                +32.4
-sign-off                         sign-off's extraction         ``u_sample_stage_0     +15.7               +49.7
-                                                               .data_out[15]``, 422.1
-===============================  ============================  =====================  ==================  ==================
+=========================  ===========================  ====================================================  =================  =================
+Call                       Wires                        Reference register (launch, ps)                       ``eq_data_0[39]``  ``eq_data_7[22]``
+=========================  ===========================  ====================================================  =================  =================
+clock tree, first repair   placement, rules' estimates  ``u_sample_stage_2.count_out[2]``, 386.7              -54.6 -> +22.7     -43.9 -> +26.8
+clock tree, second repair  same                         same                                                  +18.6 -> +18.6     +26.4 -> +26.4
+global route               global routes                ``u_reset_pipeline.stage[2].enable_q[7]``, 387.6      +19.7 -> +19.7     +27.1 -> +42.7
+ECO repair (ECO revision)  placement, layer values      ``u_broadcast_pipeline.stage[4].target_q[0]``, 463.4  +4.3               +25.8
+finish stage               router's extraction          same register, 380.2                                  +4.0               +32.4
+sign-off                   sign-off's extraction        ``u_sample_stage_0.data_out[15]``, 422.1              +15.7              +49.7
+=========================  ===========================  ====================================================  =================  =================
 
 For ``eq_data_7[22]`` the 49.7 ps add up as the repair's margin of 10 ps, 16.8 ps that the first
 repair gave beyond it (whole cells: the repair left no input under +16 ps in its own view), 15.6 ps
