@@ -164,8 +164,11 @@ Not run or not checked
 ----------------------
 
 * Only sign-off's ``slack`` group was run. Clocks, electrical, the ECO's ``frozen`` and ``goals``
-  groups, the whole runs and the project's own checks (flat timing among them, which failed on
-  ``haddr`` hold at FF in signoff-11) were not.
+  groups and the whole runs were not.
+* The flat timing check (run record flat-2) ran on both grades' base revisions of 9fea843, the same
+  layouts as "after": every session passed (worst crossing hold at FF +42.6 ps at 850 MHz and +32.9 ps
+  at 950 MHz), and ``scripts/flat_against_signoff.py`` against the "after" sign-off runs found all 16
+  worst paths inside each top equal to sign-off's. The ECO revisions' flat check was not run.
 * The partitions were not rebuilt, since ``flow/global_route.tcl`` changes nothing for a level
   without the two settings. The 850 MHz partition's global-route stage, run again with the new script,
   wrote a database byte-identical to its build's. The 950 MHz partition was not checked that way.
