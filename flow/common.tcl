@@ -246,6 +246,114 @@ proc repair_setup {args} {
   }
 }
 
+# Power recovery
+# A level that sets recover_power_percent above 0 gives spare setup slack back
+# for power after the repair of a stage (STAGE is global_route or routed):
+# repair_timing -recover_power sizes cells down and to a higher threshold
+# voltage on the paths with slack, and keeps recover_power_margin_STAGE (ps,
+# at the repair corners) in hand. Cells on the paths from the data inputs and
+# to the outputs are held as they are, because the level above times those
+# paths through the timing views, and the inputs' hold cells stay too. The
+# summary line compares cells, area and worst slacks before and after.
+proc recover_power_wanted {stage} {
+  expr {[info exists ::recover_power_percent] && $::recover_power_percent > 0
+    && [info exists ::recover_power_margin_$stage]}
+}
+
+proc port_path_cells {} {
+  set cells {}
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells -flat] \
+                  [get_fanin -to [all_outputs] -only_cells -flat]] {
+    if {[get_full_name $cell] ne ""} {
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  return [dict values $cells]
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    dict set masters [$inst getName] $master
+  }
+  return $masters
+}
+
+proc recover_power {stage args} {
+  if {![recover_power_wanted $stage]} {
+    return
+  }
+  set margin [set ::recover_power_margin_$stage]
+  set held [port_path_cells]
+  set before [cell_masters]
+  set setup_before [worst_slack -max]
+  set hold_before [worst_slack -min]
+  # Hold cells stay out of it as out of setup repair (setup_repair_dont_use).
+  set barred [expr {$::setup_cells_barred ? {} : [setup_repair_cells]}]
+  if {[llength $barred]} {
+    set_dont_use $barred
+  }
+  set_dont_touch $held
+  # The repair is taken back whole (RSZ-9930) when its last step leaves an end
+  # a few tenths of a ps under the margin. A run that changed nothing is then
+  # tried again at a margin recover_power_retry_step higher, up to
+  # recover_power_retries times: more slack kept, never less.
+  set tries [expr {[info exists ::recover_power_retries] ? $::recover_power_retries : 0}]
+  while 1 {
+    repair_timing -recover_power $::recover_power_percent -setup_margin $margin {*}$args
+    if {$tries <= 0 || [cell_masters] ne $before} break
+    incr tries -1
+    set margin [expr {$margin + $::recover_power_retry_step}]
+    puts "power recovery: $stage changed nothing, tried again at $margin ps"
+  }
+  unset_dont_touch $held
+  if {[llength $barred]} {
+    unset_dont_use $barred
+  }
+  set after [cell_masters]
+  set resized 0
+  set smaller 0
+  set vt 0
+  set area_before 0
+  set area_after 0
+  dict for {name master} $before {
+    set area_before [expr {$area_before + [$master getWidth] * [$master getHeight]}]
+    if {![dict exists $after $name]} continue
+    set new [dict get $after $name]
+    if {$new eq $master} continue
+    incr resized
+    if {[$new getWidth] < [$master getWidth]} {
+      incr smaller
+    }
+    if {[regsub {_ASAP7_75t_\w+$} [$new getName] {}] eq [regsub {_ASAP7_75t_\w+$} [$master getName] {}]} {
+      incr vt
+    }
+  }
+  dict for {name master} $after {
+    set area_after [expr {$area_after + [$master getWidth] * [$master getHeight]}]
+  }
+  set removed [llength [lmap name [dict keys $before] {expr {[dict exists $after $name] ? [continue] : $name}}]]
+  set added [llength [lmap name [dict keys $after] {expr {[dict exists $before $name] ? [continue] : $name}}]]
+  set um2 [expr {double([[ord::get_db_block] getDbUnitsPerMicron]) ** 2}]
+  puts [format "power recovery: %s at %s%% of paths, %s ps kept: %d cells changed (%d smaller, %d threshold voltage only), %d removed, %d added, %d port path cells held; area %.1f -> %.1f um2; worst setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+    $stage $::recover_power_percent $margin $resized $smaller $vt $removed $added [llength $held] \
+    [expr {$area_before / $um2}] [expr {$area_after / $um2}] $setup_before [worst_slack -max] $hold_before [worst_slack -min]]
+}
+
+# Parasitics of the routed wires by the platform's rules, for the timer
+proc extract_routed {name} {
+  if {![info exists ::process_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set spef [file join $::results $name.spef]
+  write_spef $spef
+  read_spef $spef
+}
+
 proc load_stage {database} {
   read_views
   read_db [file join $::results $database]

@@ -33,8 +33,12 @@ if {[file exists $level_tree]} {
   puts "clock tree: $level_tree"
   source $level_tree
 } else {
+  set tree_options {}
+  if {[info exists clock_tree_options]} {
+    set tree_options $clock_tree_options
+  }
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -no_gate_clones
+    -max_skew $clock_max_skew -no_gate_clones {*}$tree_options
 }
 
 # Macro clock pins

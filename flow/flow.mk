@@ -42,7 +42,7 @@ define run_stage
 	$(call layout_env,$(1)) $(4) $(PNR) $(3) > $(LAYOUT_ROOT)/$(1)/$(2).log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_ROOT)/$(1)/$(2).log; echo "layout $(1): $(2) failed"; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_ROOT)/$(1)/runtime.txt; \
-	grep -h "^slack after\|^scan:\|^macros:\|^hold room\|^partition\|^die \|^far stage\|^west block\|^clock tree:\|^scan enable:\|^antennas:\|^route check:\|^limits:\|^setup repair:" $(LAYOUT_ROOT)/$(1)/$(2).log || true
+	grep -h "^slack after\|^scan:\|^macros:\|^hold room\|^partition\|^die \|^far stage\|^west block\|^clock tree:\|^scan enable:\|^antennas:\|^route check:\|^limits:\|^setup repair:\|^power recovery:" $(LAYOUT_ROOT)/$(1)/$(2).log || true
 endef
 
 .SECONDEXPANSION:

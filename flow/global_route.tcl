@@ -19,6 +19,9 @@ if {[info exists global_route_keeps_buffers] && $global_route_keeps_buffers} {
 }
 repair_setup -setup_margin $setup_margin {*}$setup_options
 
+# Spare setup slack back for power, where the level asks for it (settings)
+recover_power global_route
+
 # Hold repair also pads ends that already meet its margin. The buffer chains
 # of the level's unpadded_inputs are held through it wherever their paths meet
 # the margin at every corner.

@@ -87,7 +87,16 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
+# Leaf clusters of up to 64 registers within 60 um. Left to itself the tree
+# builder filled the 950 MHz partition's leaves to 37 to 49 registers once the
+# placement had moved (191 buffers, against 152 in release 1.1), and its clock
+# network drew 0.22 mW more (run record power-1).
+set clock_tree_options {-sink_clustering_size 64 -sink_clustering_max_diameter 60}
 set scan_enable_fanout_limit 64
+# Their nets are repaired for slew and load with the case analysis lifted, as
+# at the top. Without it the scan-enable tree of the 850 MHz partition slewed
+# at 0.325 ns against the 0.32 ns limit in sign-off (run record power-1).
+set case_ports {scan_en test_mode}
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Timing repair from the clock tree on, in ps
@@ -113,3 +122,35 @@ set route_iterations 64
 # Finish
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route_violation_limit 0
+
+# Power recovery (recover_power in flow/common.tcl, run record power-1)
+# repair_timing -recover_power gives spare setup slack back for power after
+# the repair on the global routes and again on the extracted wires of the
+# detailed routes. All paths with slack take part. A third recovery in the
+# clock-tree stage saved less in trials (run record power-1).
+set recover_power_percent 100
+# The margin kept at SS, in ps, on each stage's own wires. Both readings lie
+# below sign-off's at every endpoint within 200 ps of the worst (global-route
+# estimates by at least 2.0 ps at 850 MHz and 4.1 ps at 950 MHz, the flow's
+# extraction by at least 2.9 and 0.3 ps), so sign-off keeps at least the
+# margin: setup_margin's 10 ps, which the flow keeps everywhere else, plus
+# 15 ps for a layout change to move the worst path without failing sign-off
+# (the partition's sign-off setup moved by 12.1 ps, +66.3 to +54.2 ps at 850
+# MHz, between release 1.1 and dacc093 on the same netlist) and for the
+# reroute after recovery (-3.3 to +0.8 ps in trials). See flow/README.rst.
+set recover_power_margin_global_route 25
+set recover_power_margin_routed 25
+# A recovery that ends a few tenths of a ps under its margin is taken back
+# whole; in trials that happened to the routed run in 8 of 18 layouts (at 15
+# to 25 ps), and a run 5 or 10 ps higher stuck. Two retries, 5 ps apart.
+set recover_power_retries 2
+set recover_power_retry_step 5
+# On routed wires cells are only sized in place: no new buffers, pin swaps or
+# clones, which would need more new routes.
+set recover_power_routed_options {-skip_buffering -skip_pin_swap -skip_gate_cloning}
+# Hold on extracted wires: the flow's worst hold read 0.2 ps above sign-off's
+# at FF in both grades (10.8/10.6 and 8.8/8.6 ps), so after recovery hold is
+# repaired only below 2 ps, not below hold_margin (which covers estimates);
+# hold repair on extracted wires pads every end within reach of its margin
+# (543 hold buffers at 950 MHz in a trial for a 0.4 ps dip under 10 ps).
+set recover_power_hold_margin_routed 2
