@@ -12,7 +12,9 @@ of 180 um: the new placement put ``u_status_pipeline.stage[1].active_q[4]`` at t
 and its chain runs to it from ``u_collect_0.u_far_stage`` at the foot of the south strip. The bar checks the
 chain plan, and the plan's longest needed hop is a crossing of the row (up to 131 um between the strips'
 outer flops) with half a partition width (55 um) along it, so the bar is now 190 um; a hop that skips a
-column is still 219 um. The figures below are sign-off's, from ``signoff run ... --only`` on dacc093's
+column is still 219 um. On the next layout of the 850 MHz top (on the partition of run record
+power-1) two crossings came to 190.7 and 196.1 um, with their flops about 70 um apart along the row,
+so the bar now sits at 210 um, still below a column skip. The figures below are sign-off's, from ``signoff run ... --only`` on dacc093's
 layouts (groups ``slack``, ``power`` and ``placement``), against signoff-10's whole runs of release 1.1.
 The tops' power counts each partition at the configuration's typed entry (33.56 and 35.88 mW), in both
 columns. Cell counts and hold cells by role are from ``make cell-count`` on the routed DEFs, the SLVT share

@@ -92,14 +92,15 @@ set scan_out_ports scan_out*
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 set chain_length_limit 3500
 # No scan hop may be longer than this, in microns. The bar checks the chain
-# plan, not timing: the longest hop the plan needs is a crossing of the
-# partition row, from a flop at the foot of the south strip to one at the top
-# of the north strip (up to 131 um), with up to half a partition width (55 um)
-# along it, while a hop that skips a column is two pitches (219 um). The kit's
-# scan flops keep SI arcs without a condition on SE, so every hop is timed at
-# the mission clock as well as at the 10 ns shift clock, and the 180 um hops
-# of signoff-4 kept more than 0.5 ns of setup slack at SS.
-set scan_hop_limit 190.0
+# plan, not timing: it is there to catch a hop that skips a column, two
+# pitches (219 um). A crossing of the partition row runs from a flop at the
+# foot of one strip to one at the top of the other (up to 131 um) and some
+# way along it, which came to 196 um in one placement (run record place-8),
+# so the bar sits at 210 um. The kit's scan flops keep SI arcs without a
+# condition on SE, so every hop is timed at the mission clock as well as at
+# the 10 ns shift clock, and the 180 um hops of signoff-4 kept more than
+# 0.5 ns of setup slack at SS.
+set scan_hop_limit 210.0
 set synchronizer_first_stage {*meta_q*}
 set west_chains {clk hclk}
 set west_head_flops 1
