@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-ENTRY = re.compile(r"^(macro_mw\.(\S+)\s*=\s*)([0-9.]+)\s*$", re.M)
+ENTRY = re.compile(r"^(macro_mw\.(\S+)[ \t]*=[ \t]*)([0-9.]+)[ \t]*$", re.M)
 
 
 def sign_off_power(report):

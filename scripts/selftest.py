@@ -116,6 +116,17 @@ def main():
         report.write_text(json.dumps({"top": "mlse_detector", "figures": {"power_mw": power + 0.02}}))
         results.append(expect("partition power stale", subprocess.run(power_check, capture_output=True, text=True),
                               False, "differ from"))
+        before = config.read_text()
+        written_run = subprocess.run(power_check + ["--write"], capture_output=True, text=True)
+        after = config.read_text()
+        changed = [pair for pair in zip(before.split("\n"), after.split("\n")) if pair[0] != pair[1]]
+        if len(before.split("\n")) != len(after.split("\n")) or len(changed) != 1:
+            print(f"selftest partition power write: FAIL ({len(changed)} lines changed, "
+                  f"{len(before.split(chr(10)))} -> {len(after.split(chr(10)))} lines)")
+            results.append(False)
+        else:
+            results.append(expect("partition power written", subprocess.run(power_check, capture_output=True, text=True),
+                                  True, "as the partition's sign-off gives") and written_run.returncode == 0)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")
