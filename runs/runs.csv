@@ -50,3 +50,4 @@ flat-2,2026-12-25,mlse_bank/mlse_bank_950,flat timing,,,,,,,dacc093,flat timing 
 place-8,2026-12-25,all six,sign-off timing/power/placement,0.054/0.160/0.085/0.071/0.130/0.030,0.000,0.011/0.011/0.011/0.009/0.011/0.011,,,4691/1360/1344/4704/1392/1379,dacc093,hold cells barred from setup repair in both grades' partitions (setup_repair_dont_use {HB*}): partition HB 972/769 -> 498/515 (setup repair 392/345 -> 0); 950 MHz partition 35.88 -> 36.21 mW (clock network +0.22 mW) and 950 MHz top cell area 1392.2 um2, both above release 1.2's goals; top scan hop bar 180 -> 190 um; signoff --only slack,power,placement
 hold-1,2026-12-25,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,sign-off timing,0.159/0.087/0.133/0.037,0.000,0.011/0.011/0.011/0.011,,,,9fea843,global-route hold repair of the top no longer pads sample and estimate inputs that meet the margin; hold-repair HB 1581/1526/1640/1630 -> 1169/1114/1126/1129; inputs' median hold at FF +43..+49 -> +28..+34 ps; aim (no input over one hold cell's delay) not met; signoff --only slack
 power-1,2026-12-25,mlse_detector/mlse_detector_950,sign-off power/slack/electrical,0.063/0.042,0.000,0.011/0.011,,,,86a2397,power recovery in the partition (repair_timing -recover_power, 25 ps kept, global routes and extracted detailed routes), case_ports for the scan enable, leaf clusters of 64 within 60 um: partition power 33.58 -> 33.42 mW (850 MHz, standard cells -1.25% against release 1.1; aim 3% not met) and 36.21 -> 35.78 mW (950 MHz, -0.77% against release 1.1); electrical passes at 850 MHz again (scan-enable slew)
+top-1,2026-12-25,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,sign-off timing/power/placement,0.167/0.110/-0.010/0.003,,0.008/0.011/-0.004/0.006,,,1354/1354/1355/1334,72fcc09,tops on the partitions of power-1 (signoff --only slack,power,placement,goals[,frozen]): power 272.51/272.65/292.06/292.12 mW under release 1.2's goals; 950 MHz base fails setup -10.0 ps (u_detector_4/rst_n) and hold -3.9 ps (est_subcarrier[2]), which the flat check reads too; flow's own timing read +9.9/+4.9 ps
