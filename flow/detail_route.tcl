@@ -3,7 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 set ::clock_tree_built 1
 # Power recovery on the routed wires repairs hold too, at the repair corners.
-if {[recover_power_wanted routed]} {
+if {[recover_power_wanted routed] || [info exists signoff_repair_margins]} {
   set timing_corners $repair_corners
 }
 load_stage 7_global_route.odb
@@ -38,5 +38,36 @@ if {[recover_power_wanted routed]} {
     -droute_end_iter $route_iterations -verbose 1
   extract_routed 8_recovery
   report_slack 8_recovery extracted
+}
+# Repair on sign-off's parasitics, where the level asks for it
+# The router's own extraction reads the top's long nets faster than sign-off's
+# extractor does (run records flat-2 and top-1), so the routed level is
+# extracted in OpenROAD, as sign-off and the flat timing check do, and the
+# last setup and hold misses are repaired on those parasitics. The changed
+# nets are routed again.
+if {[info exists signoff_repair_margins]} {
+  lassign $signoff_repair_margins setup_floor hold_floor
+  set def_file [file join $results 8_repair_start.def]
+  set spef_file [file join $results 8_repair_start.spef]
+  write_def $def_file
+  set lefs [concat $platform/lef/asap7_tech_1x_201209.lef \
+    [lmap flavour {R L SL} {file join $platform lef asap7sc7p5t_28_${flavour}_1x_220121a.lef}] \
+    $platform/lef/fakeram7_128x64.lef $::env(ADDITIONAL_LEFS)]
+  set extractor [file join [file dirname $flow_dir] scripts flat_extract.tcl]
+  exec env PLATFORM_DIR=$platform LEF_FILES=$lefs DEF_FILE=$def_file SPEF_FILE=$spef_file \
+    openroad -no_init -no_splash -exit $extractor > [file join $results 8_repair_extract.log] 2>@1
+  read_spef $spef_file
+  report_slack 8_repair_start extracted
+  global_route -start_incremental
+  repair_setup -setup_margin $setup_floor
+  repair_timing -hold -hold_margin $hold_floor
+  repair_limits
+  join_groups
+  detailed_placement
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc [file join $results 8_route_drc.rpt] \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $route_iterations -verbose 1
 }
 save_stage 8_detail_route

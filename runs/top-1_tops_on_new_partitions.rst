@@ -59,17 +59,35 @@ input is held through the global-route hold repair. Without those holds the hold
 again, the limit repair behind it slowed the reset path, and the flow's own worst setup of the 950 MHz top
 fell to -11.6 ps (and -29.3 ps at its ECO revision). The change was not kept.
 
-What comes next
----------------
+Repair on sign-off's parasitics
+-------------------------------
 
-The last violations of a routed top belong to a scripted repair on the routed database that times with
-sign-off's parasitics: OpenROAD's extraction of the routed DEF read into the router's session, setup and
-hold repaired on it, the changed nets routed again. The partition's views can be written from the same
-extraction, so that the top's sign-off and its flat timing see the partition alike.
+The detailed-route stage of the top now ends with a repair on sign-off's parasitics
+(``signoff_repair_margins`` in the top's settings, 5 ps setup and 3 ps hold): the routed top is written
+as DEF, extracted in OpenROAD by ``scripts/flat_extract.tcl`` (as sign-off and the flat check extract it),
+read back into the router's session, repaired for setup and hold at SS and FF, and the changed nets are
+routed again. On the 950 MHz top the router read -8.4 ps of setup and -11.0 ps of hold on those
+parasitics before the repair (sign-off had read -10.0 and -3.9 ps); the repair resized 412 cells and put
+563 hold cells in. Both grades were built again with it (the partitions byte-identical) and judged with
+``--only slack,power,placement`` (``frozen`` too on the ECO revisions):
+
+====================  ==========  ==========  ===========  ===========  ==============================
+Configuration         Setup SS    Hold FF     Power, mW    Cell area    Hold cells (hold repair)
+====================  ==========  ==========  ===========  ===========  ==============================
+mlse_bank             +162.2 ps   +10.6 ps    272.51       1,358.9      2,151 (1,233)
+mlse_bank_eco         +104.6 ps   +10.6 ps    272.69       1,376.7      2,652 (1,524)
+mlse_bank_950         +4.8 ps     +6.9 ps     292.11       1,384.1      2,738 (1,694)
+mlse_bank_eco_950     +17.5 ps    +6.9 ps     292.18       1,365.6      2,839 (1,718)
+====================  ==========  ==========  ===========  ===========  ==============================
+
+All four pass sign-off's timing, and power and area stay under release 1.2's goals, the 950 MHz top's
+area by 3.2 um2. The ECO revisions changed 925 and 923 instances. The flat timing check of the 950 MHz base
+passed every session. The price is hold cells: the router's hold repair pads ends near its margin on
+these parasitics too, so the 950 MHz top carries 2,738 hold cells, more than release 1.1's 2,513.
 
 Unchecked
 ---------
 
-* The flat timing of the ECO revisions at 72fcc09. The 950 MHz ECO revision passes sign-off's timing, with
-  +2.7 ps of setup at SS, where the flow's own finish read -26.3 ps.
+* The flat timing of the ECO revisions and of the 850 MHz base with the repair on sign-off's parasitics.
+* Electrical, clocks and every other sign-off group of the tops with that repair.
 * No whole sign-off run was made.

@@ -146,6 +146,9 @@ set antenna_diode {}
 
 # Detailed routing
 set route_iterations 64
+# After routing, setup and hold are repaired once more on sign-off's parasitics,
+# to 5 and 3 ps (run record top-1).
+set signoff_repair_margins {5 3}
 
 # Finish
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
