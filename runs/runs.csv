@@ -51,4 +51,4 @@ place-8,2026-12-25,all six,sign-off timing/power/placement,0.054/0.160/0.085/0.0
 hold-1,2026-12-25,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,sign-off timing,0.159/0.087/0.133/0.037,0.000,0.011/0.011/0.011/0.011,,,,9fea843,global-route hold repair of the top no longer pads sample and estimate inputs that meet the margin; hold-repair HB 1581/1526/1640/1630 -> 1169/1114/1126/1129; inputs' median hold at FF +43..+49 -> +28..+34 ps; aim (no input over one hold cell's delay) not met; signoff --only slack
 power-1,2026-12-25,mlse_detector/mlse_detector_950,sign-off power/slack/electrical,0.063/0.042,0.000,0.011/0.011,,,,86a2397,power recovery in the partition (repair_timing -recover_power, 25 ps kept, global routes and extracted detailed routes), case_ports for the scan enable, leaf clusters of 64 within 60 um: partition power 33.58 -> 33.42 mW (850 MHz, standard cells -1.25% against release 1.1; aim 3% not met) and 36.21 -> 35.78 mW (950 MHz, -0.77% against release 1.1); electrical passes at 850 MHz again (scan-enable slew)
 top-1,2026-12-25,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,sign-off timing/power/placement,0.167/0.110/-0.010/0.003,,0.008/0.011/-0.004/0.006,,,1354/1354/1355/1334,72fcc09,tops on the partitions of power-1 (signoff --only slack,power,placement,goals[,frozen]): power 272.51/272.65/292.06/292.12 mW under release 1.2's goals; 950 MHz base fails setup -10.0 ps (u_detector_4/rst_n) and hold -3.9 ps (est_subcarrier[2]), which the flat check reads too; flow's own timing read +9.9/+4.9 ps
-top-1,2026-12-25,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,sign-off timing/power/placement,0.162/0.105/0.005/0.017,0.000,0.011/0.011/0.007/0.007,,,1359/1377/1384/1366,(this commit),setup and hold repair on sign-off's parasitics at the end of the top's detailed-route stage: all four tops pass sign-off timing; power 272.51/272.69/292.11/292.18 mW and area under release 1.2's goals; 950 MHz top hold cells 2738 (release 1.1 2513); flat check of the 950 MHz base passed
+top-1,2026-12-25,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,sign-off timing/power/placement,0.162/0.105/0.005/0.017,0.000,0.011/0.011/0.007/0.007,,,1359/1377/1384/1366,d667245,setup and hold repair on sign-off's parasitics at the end of the top's detailed-route stage: all four tops pass sign-off timing; power 272.51/272.69/292.11/292.18 mW and area under release 1.2's goals; 950 MHz top hold cells 2738 (release 1.1 2513); flat check of the 950 MHz base passed
