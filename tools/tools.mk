@@ -22,6 +22,12 @@ PNR ?= laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM ?= poppy sim --threads $(THREADS)
 # the testbench carries no timescale of its own
 SIM_BENCH = $(SIM) --timescale 1ns/1ps
+# The bank alone in two states from a start of 0, 1 or random:SEED, for the reset check and the
+# testbench: $(call SIM_TWO_STATE,START) and $(call SIM_BENCH_TWO_STATE,START)
+SIM_TWO_STATE = $(SIM) --two-state=$(1) --two-state-module mlse_bank
+SIM_BENCH_TWO_STATE = $(SIM_BENCH) --two-state=$(1) --two-state-module mlse_bank
+# lets the testbench's power_up test set part of the power-up state through the RTL's own names
+SIM_POWER_UP_STATE = -D RTL_POWER_UP_STATE
 
 # equivalence: $(EQUIV_RUN) TOP NETLIST STAGES_DIR WORK_DIR FILE... proves NETLIST equal to the RTL
 EQUIV ?= eqcheck
