@@ -215,6 +215,7 @@ ci-flow:
 ci-function:
 	$(MAKE) sim-bench
 	$(MAKE) reset-check
+	$(MAKE) reset-check-two-state
 	$(MAKE) mutants
 
 # The faster grade in CI: its lock and design checks, its partition placed and routed for the

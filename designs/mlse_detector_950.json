@@ -57,13 +57,13 @@
     "plusargs": [
       "+test=workload",
       "+test=capacity",
-      "+test=registers",
-      "+test=reset_core",
+      "+test=power_up+registers",
+      "+test=reset_core+reset_entry",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=reset_sweep",
+      "+test=reset_sweep+reset_write",
       "+test=disable",
-      "+test=target_change",
+      "+test=target_change+broadcast",
       "+test=memory2",
       "+test=stress",
       "+test=test_mode"

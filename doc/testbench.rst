@@ -32,8 +32,10 @@ saturate    6 in every cycle, outside the contract when it lasts
 The bursty patterns put in a count of 7 now and then, which must write no sample. The same instance checks
 every decision beat as it leaves the bank.
 
-Port monitors in the top check in every cycle that ``est_ready`` is low from the third edge of either reset,
-``hreadyout`` is high from the third ``hclk`` edge of a fabric reset and ``hresp`` stays OKAY. Once the bench is
+Port monitors in the top check in every cycle that ``est_ready`` is low at every ``clk`` edge while ``rst_n`` is
+low and from the third edge of a fabric reset, ``hreadyout`` is high from the third ``hclk`` edge of a fabric reset
+and ``hresp`` stays OKAY. Every reset that the bench drives lasts the interface's minimum, 16 ``clk`` or 8 ``hclk``
+rising edges, unless a test names a longer one. Once the bench is
 armed, ``est_ready``, ``hreadyout``, the decision valids and the read data are never unknown. A beat on a
 subcarrier that the bench has stopped or disabled is an error.
 
@@ -66,6 +68,9 @@ the decision rate from pass 2 on.
 
 Runs
 ----
+
+Sign-off allows twelve runs, so a run can chain tests (``+test=power_up+registers``). Before each later test
+both resets fall and the start-up runs again as from power-up, and each test has its own watchdog.
 
 =============== ===================================================== ==================================================
 Run             Drives                                                Checks
@@ -101,7 +106,27 @@ stress          noisy and mismatched channels on every partition in   every deci
                 turn, mixed patterns, streams cut inside a pass, all  inside a pass, last beats exactly P cycles apart
                 subcarriers cut by one ENABLE write in a burst
 test_mode       each reset kind with ``test_mode`` high               the same reset behaviour as in mission mode
+power_up        both resets at their minimum from power-up, TARGET_0  no beat and no overflow bit before the stream's
+                and ENABLE written with no sample sent, then all      first real beat, STATUS exact, then every decision
+                eight, then real streams (run ``power_up+registers``)
+reset_entry     ``rst_n`` falling 0.383 ns and then 1/12 to 11/12 of  ``est_ready`` low 1 ps after the fall, the
+                a period before an edge, with an estimate held valid  estimate not taken in the reset and in the table
+                from that edge (run ``reset_core+reset_entry``)       after the reload with [31] set
+reset_write     an 800-cycle core reset with writes of THRESHOLD_0,   no wait state in the reset, each value read back
+                BIN_TARGET_1 and ENABLE 60 cycles in, and a 400-cycle at once and in use after the reload, reload
+                one with a TARGET_5 write (run                        waits of 16 ``hclk`` at most, ``est_ready``
+                ``reset_sweep+reset_write``)                          within 64 cycles of the reset's end
+broadcast       an estimate at every edge for seven subcarriers, each the eighth starts with its kept target within
+                changing its entry; the eighth enabled with a kept    32 + 48 cycles (STATUS), and a pass that starts
+                target (case A) or written twelve times while it runs 16 + 24 cycles after a write uses it
+                (case B) (run ``target_change+broadcast``)
 =============== ===================================================== ==================================================
+
+The power-up case that the ``power_up`` test is there for shows only from a two-state start in which a
+partition's reset stage holds its gate closed. ``make reset-check-two-state`` runs the test in the four-state
+simulator's two-state mode from that state, which the bench sets through the RTL's own names only there (sign-off
+forbids a bench that reaches inside ``dut``), and then from random two-state starts at eight fixed seeds, together
+with the reset check.
 
 All twelve runs take 3.7 s together in sign-off's simulator (run mut_mlse_bank), against a budget of 40 s.
 

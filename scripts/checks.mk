@@ -1,5 +1,6 @@
-# Own checks beside sign-off: scan shift through every chain, unknown values after reset, flat timing
-# $(SIM), $(PNR) and THREADS come from the tools include.
+# Own checks beside sign-off: scan shift through every chain, unknown values after reset, resets from
+# two-state starts, flat timing
+# $(SIM) and its two-state forms, $(PNR) and THREADS come from the tools include.
 
 CHECKS_DIR ?= $(LAYOUT_ROOT)/checks
 PYTHON ?= python3
@@ -47,6 +48,41 @@ reset-check:
 	$(SIM) $(RESET_CHECK_FILES) tb/reset/reset_x_tb.sv --top reset_x_tb > $(RESET_CHECK_LOG) 2>&1 \
 	  || { grep "reset check\|rror" $(RESET_CHECK_LOG) | head -n 40; echo "reset check: failed, see $(RESET_CHECK_LOG)"; exit 1; }
 	@grep "^reset check: passed" $(RESET_CHECK_LOG) || { tail -n 20 $(RESET_CHECK_LOG); echo "reset check: no verdict"; exit 1; }
+
+# two-state reset checks
+# The testbench's power_up test from the state that it sets (partition 0's reset stage and reset at 0,
+# a beat in its output register and its overflow flop set, all else 0), which a four-state start
+# cannot show, then that test and the reset check from random states at fixed seeds.
+RANDOM_START_SEEDS := 1 2 3 4 5 6 7 8
+TWO_STATE_DIR = $(CHECKS_DIR)/two_state
+TWO_STATE_LOGS = $(TWO_STATE_DIR)/power_up_state.log \
+  $(foreach seed,$(RANDOM_START_SEEDS),$(TWO_STATE_DIR)/power_up_random_$(seed).log $(TWO_STATE_DIR)/reset_x_random_$(seed).log)
+TWO_STATE_BENCH = $(RESET_CHECK_FILES) tb/mlse_tb_subcarrier.sv tb/mlse_bank_tb.sv --top mlse_bank_tb +test=power_up +period_ns=1.176
+
+.PHONY: reset-check-two-state
+reset-check-two-state: $(TWO_STATE_LOGS)
+
+# Each log keeps its .tmp name unless the run passes.
+$(TWO_STATE_DIR)/power_up_state.log: FORCE
+	@mkdir -p $(@D)
+	$(call SIM_BENCH_TWO_STATE,0) $(SIM_POWER_UP_STATE) $(TWO_STATE_BENCH) > $@.tmp 2>&1 \
+	  || { grep -i "BENCH\|error" $@.tmp | head -n 20; echo "two-state run $(@F): failed"; exit 1; }
+	@tail -n 1 $@.tmp | grep -qx "BENCH PASS" || { grep "BENCH" $@.tmp | head -n 20; echo "two-state run $(@F): no BENCH PASS"; exit 1; }
+	mv $@.tmp $@
+
+$(TWO_STATE_DIR)/power_up_random_%.log: FORCE
+	@mkdir -p $(@D)
+	$(call SIM_BENCH_TWO_STATE,random:$*) $(TWO_STATE_BENCH) > $@.tmp 2>&1 \
+	  || { grep -i "BENCH\|error" $@.tmp | head -n 20; echo "two-state run $(@F): failed"; exit 1; }
+	@tail -n 1 $@.tmp | grep -qx "BENCH PASS" || { grep "BENCH" $@.tmp | head -n 20; echo "two-state run $(@F): no BENCH PASS"; exit 1; }
+	mv $@.tmp $@
+
+$(TWO_STATE_DIR)/reset_x_random_%.log: FORCE
+	@mkdir -p $(@D)
+	$(call SIM_TWO_STATE,random:$*) $(RESET_CHECK_FILES) tb/reset/reset_x_tb.sv --top reset_x_tb > $@.tmp 2>&1 \
+	  || { grep -i "reset check\|error" $@.tmp | head -n 20; echo "two-state run $(@F): failed"; exit 1; }
+	@grep -q "^reset check: passed" $@.tmp || { tail -n 20 $@.tmp; echo "two-state run $(@F): no verdict"; exit 1; }
+	mv $@.tmp $@
 
 # flat timing
 # Each routed level is extracted afresh, as sign-off extracts it, because the router's own
@@ -134,7 +170,7 @@ flat-timing:
 	exit $$status
 
 .PHONY: own-checks
-own-checks: scan-check reset-check flat-timing
+own-checks: scan-check reset-check reset-check-two-state flat-timing
 
 # Each check must fail on a spoiled copy of its input. The clean slow func session only
 # provides the crossing path to spoil, so its own verdict is not taken here.
