@@ -86,7 +86,9 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [ge
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # raw resets
-# Both raw resets are asynchronous and reach only reset synchronizers in the two domains,
-# so their delay is bounded to one core period.
+# Both raw resets are asynchronous and reach reset synchronizers in the two domains, and rst_n
+# also gates est_ready, so their delay is bounded to one core period, less est_ready's own budget.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
+# The tester holds rst_n while it shifts, so that path takes the shift clock's period there.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n] -to [get_ports est_ready]

@@ -38,9 +38,14 @@ First review
        repeats it every cycle in the collection stages.
      - serious
      - Disable is a reset through the reset pipeline, every gate enable is ORed with its reset and the root gate
-       closes only after the reset has arrived, ``dec_valid`` is masked ahead of the first collection flop.
+       closes only after the reset has arrived, ``dec_valid`` is masked ahead of the first collection flop. The
+       core reset also travels down the reset pipeline (``bank_rst_n``) and holds each root gate open, so a
+       partition whose reset stage powered up with its gate closed is still reset.
      - ``disable`` run; ``stress`` run (all subcarriers cut in mid-burst by one write, each output stops in its
-       own cycle); four-state reset check (``make reset-check``)
+       own cycle); ``power_up`` test from a two-state start with partition 0's gate closed and a stale beat and
+       overflow in it, and from random two-state starts (``make reset-check-two-state``); four-state reset check
+       (``make reset-check``), which cannot show the closed gate, because an unknown gate enable clocks the
+       partition
    * - R4
      - A write in the first cycle after ``hresetn`` rises is completed with OKAY while the slave is still in reset,
        and is lost.
@@ -80,8 +85,11 @@ First review
    * - R10
      - ``est_ready`` stays high in the first cycle of a core reset, so a transfer completes into a unit in reset.
      - minor
-     - The ``est_ready`` flop takes its reset one stage ahead.
-     - ``reset_core`` run, estimate held valid across reset entry
+     - ``est_ready`` is the ready flop ANDed with the raw ``rst_n``, so it falls with the pin. An estimate that
+       the flop still takes in the synchronizer's cycles is flushed by the table's reset.
+     - ``reset_entry`` test (in the ``reset_core`` run): ``rst_n`` falls at twelve phases of a cycle with an
+       estimate held valid, ``est_ready`` must be low 1 ps later and the estimate must reach the table after the
+       reload; the monitor fails any ``clk`` edge with ``est_ready`` high while ``rst_n`` is low
    * - R11
      - At N = 8 a partition has about 7,500 flops, so two chains exceed 3,500 flops.
      - minor

@@ -62,7 +62,9 @@ first beat after a start of the subcarrier carries the decisions for its samples
 so on. Samples 0 to 11 serve only to settle the detector. ``dec_symbols_P`` is undefined while ``dec_valid_P``
 is low.
 
-Without contention, a sample leaves as a decision at most 300 core cycles after it entered.
+Without contention, with samples arriving at the contract's mean rate, a sample leaves as a decision at most 300
+core cycles after it entered. Within the contract, a pass is decided at most 450 core cycles after its last sample
+entered.
 
 Estimate link
 -------------
@@ -77,9 +79,11 @@ Port                 Dir   Width    Description
 ==================== ===== ======== ====================================================================
 
 An estimate is taken at each rising edge of ``clk`` at which ``est_valid`` and ``est_ready`` are both high. The
-sender must hold the estimate and ``est_valid`` until it is taken. ``est_ready`` is low while the core is in reset
-(already in the first cycle of a reset), while the fabric side is in reset, and from the end of either reset until
-the register reload described below is complete. Otherwise it is high.
+sender must hold the estimate and ``est_valid`` until it is taken. ``est_ready`` is low while ``rst_n`` is low,
+from the moment it falls, so no estimate is taken at the first ``clk`` edge of a core reset. After ``hresetn`` falls,
+``est_ready`` can stay high for up to three ``clk`` edges, and an estimate taken there is written into the table. It
+is low while either side is in reset, and from the end of either reset until the register reload described below is
+complete. Otherwise it is high.
 
 An estimate is binned against the seven thresholds: the bin is the number of ``THRESHOLD_k`` registers that are
 less than or equal to ``est_power``, so it runs from 0 to 7. The entry ``BIN_TARGET_bin`` becomes the target of
@@ -107,8 +111,10 @@ A subcarrier starts only once its entry is valid. An enabled subcarrier that has
 samples and sends no decisions. A target written while the subcarrier is disabled is kept and is in effect when it is
 enabled. A detector runs in passes of N windows (N is the engine count in ``ID``). Each pass uses the newest
 target that reached the partition before the pass started, so a new target takes effect at a pass boundary and never
-within a pass. A changed entry is sent ahead of the round-robin refresh and travels one pipeline stage per
-partition along the row.
+within a pass. The table is broadcast to the partitions one entry a cycle. Changed entries are sent in turn ahead
+of the round-robin refresh of the valid entries, but while both are waiting they take every other cycle, so every
+entry reaches its partition within the bound given under "Latencies", however often estimates arrive. The broadcast
+travels one pipeline stage per partition along the row.
 
 Detection
 ---------
@@ -126,7 +132,8 @@ Register map
 
 The register file sits on ``hclk``. All registers are 32 bits wide at word addresses. Only word writes
 (``hsize`` = 2) change a register; narrower writes are accepted and ignored. Reads of unmapped addresses return
-zero, and writes to them are ignored. ``hresp`` is always OKAY.
+zero, and writes to them are ignored. Bits outside the listed fields read 0, and writes to them are ignored. A
+``TARGET_P`` entry that is not valid reads 0. ``hresp`` is always OKAY.
 
 =============== ================ ====== =================================================== ===========
 Address         Name             Access Fields                                              Reset
@@ -146,12 +153,34 @@ Address         Name             Access Fields                                  
 as ``est_ready`` does. ``STATUS.overflow[P]`` is set when subcarrier P had to drop a sample because its sample ring
 was full, which can only happen outside the input contract. A write of ``TARGET_P`` sets the core's table entry for
 P and makes it valid. A read of ``TARGET_P`` returns the core's table entry for P as last reported through the
-status crossing, which refreshes about every 20 core cycles. After either reset, ``STATUS`` and the ``TARGET_P``
-reads return 0 until the first status transfer has arrived. An overflow that arrives in the same cycle as a write
-of 1 to clear its bit wins, so the bit stays set.
+status crossing, which refreshes about every 20 core cycles. After either reset, ``STATUS.active``,
+``STATUS.ready`` and the ``TARGET_P`` reads return 0 until the first status transfer has arrived.
+``STATUS.overflow`` is cleared only by a fabric reset or a write of 1, so it keeps its value through a core reset.
+An overflow that arrives in the same cycle as a write of 1 to clear its bit wins, so the bit stays set.
 
-Writes reach the core through a handshake. A write that arrives while the previous one is still crossing gets wait
-states until it has been taken. Reads never wait, except while the register file leaves reset.
+Writes reach the core through a handshake. A word write to ``ENABLE``, ``THRESHOLD_k``, ``BIN_TARGET_j`` or
+``TARGET_P`` waits while the previous such write, or the reload after a reset, is still crossing, at most 16
+``hclk`` cycles. While the core is in reset nothing crosses, and such a write ends without wait states. The register
+reads its new value at once, and the reload after the reset carries it to the core. One ``TARGET_P`` write is held
+for the reload and sets its table entry with it. A second ``TARGET_P`` write in the same core reset waits until the
+reload has carried the first. Any other write ends without wait states. Reads never wait, except while the register
+file leaves reset.
+
+Latencies
+~~~~~~~~~
+
+Counted in ``clk`` cycles from the end of the write's data phase, or from the edge at which the estimate is taken:
+
+====================================================== =======
+Event                                                  At most
+====================================================== =======
+``THRESHOLD_k`` or ``BIN_TARGET_j`` write to its use   24
+``ENABLE`` write to the last beat of a disabled stream 24
+estimate or ``TARGET_P`` write to the table entry      16
+table entry to its partition                           26
+age of a ``STATUS`` or ``TARGET_P`` read               48
+end of the later reset to ``est_ready`` high           64
+====================================================== =======
 
 AHB-Lite behaviour
 ------------------
@@ -159,30 +188,36 @@ AHB-Lite behaviour
 The slave follows AHB-Lite with ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``,
 ``hreadyout``, ``hrdata`` and ``hresp``. A transfer is taken in the address phase when ``hsel``, ``htrans[1]`` and
 ``hready`` are high. ``hreadyout`` is high while ``hresetn`` is low. The address phase is captured even in the first
-cycle after ``hresetn`` rises, and the data phase then waits until the register file is out of reset, so no access is
-lost. ``hreadyout`` is high from the third ``hclk`` edge after ``hresetn`` falls.
+cycle after ``hresetn`` rises, and the data phase then waits until the register file is out of reset (a read at most
+3 ``hclk`` cycles, a write until the reload is done), so no access is lost. ``hreadyout`` is high from the third ``hclk`` edge after ``hresetn`` falls.
 
 Resets
 ------
 
 A core reset alone
-  clears the detectors, the sample and decision pipelines and the target table, and drops ``est_ready``. The register
-  file keeps its values. When the reset ends, the fabric side sends every register to the core again, first with all
-  enables off and then with the enables ("enables last"), and ``est_ready`` rises when that reload is done. The
-  subcarriers then start again as their targets arrive.
+  clears the detectors, the sample and decision pipelines and the target table, and drops ``est_ready``. Every
+  partition is reset, whatever state it powered up in. No beat leaves later than 16 ``clk`` cycles after ``rst_n``
+  falls. The register file keeps its values and takes writes as described under "Register map". When the reset ends,
+  the fabric side sends ``ENABLE``, the thresholds and the bin targets to the core again, first with all enables off
+  and then with the enables ("enables last"), and ``est_ready`` rises when that reload is done. ``TARGET_P`` is not
+  resent, so an entry stays empty until an estimate or a ``TARGET_P`` write sets it. The subcarriers then start again
+  as their targets arrive.
 
 A fabric reset alone
-  returns the registers to their reset values and drops ``est_ready``. An estimate already taken is still
-  written into the table, and a ``TARGET_P`` write still crossing is lost. The reload then carries the reset values to
-  the core, so every subcarrier is disabled and its partition held in reset. The target table is kept. Decision beats
-  in flight when the enables fall are dropped, never repeated.
+  returns the registers to their reset values, drops ``est_ready`` and disables every subcarrier, so that no beat
+  leaves later than 16 ``clk`` cycles after ``hresetn`` falls and each partition is held in reset. An estimate
+  already taken is still written into the table, and a ``TARGET_P`` write still crossing is lost. The target table is
+  kept. Decision beats in flight when the enables fall are dropped, never repeated. When the reset ends, the reload
+  carries the reset values to the core.
 
 Both together
   act as a core reset followed by a fabric reset.
 
 An enable
   starts the partition from a clean state: its sample count restarts at 0 with the first sample after its target
-  has arrived, and its first beat carries samples 12 to 19.
+  has arrived, and its first beat carries samples 12 to 19. Sample 0 is the first sample that enters once the
+  partition has its target. With the target already in the table it enters 8 to 40 ``clk`` cycles after the
+  ``ENABLE`` write, and which sample of that window starts the stream is free.
 
 A disable
   holds the partition in reset from the next few cycles on. ``dec_valid_P`` is masked from the cycle after the enable

@@ -209,6 +209,9 @@ The top's tree is a spine along the south strip with a balanced tap at every par
 channels. SRAM clock pins join the register tree after the tree is built. Clock gates are ICG cells behind
 ``mlse_clock_gate`` with their test enable on ``scan_en``. Each engine, the traceback and each reorder bank has a
 gate, and the partition has a root gate that closes after a disable has held the partition in reset for 8 cycles.
+The gate's reset stage has no reset, so the top also sends its core reset down the reset pipeline to each partition
+(``bank_rst_n``), and the gate stays open while it is low. A reset stage that powered up with the gate closed
+therefore still passes a core reset to every flop behind it.
 
 Partitions use M1 rails with M5 and M6 straps and supply pins on M6. The top adds M7 straps over the whole die
 and joins the partitions' M6 pins. The specification's 2% static drop is shared as 1.0% in a partition and 1.0% at

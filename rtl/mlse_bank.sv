@@ -209,6 +209,7 @@ module mlse_bank
 
   // core control
   logic                   ready_rst_n;
+  logic                   target_ready;
   logic                   table_rst_n;
   logic [PARTITIONS-1:0]  enable;
   logic                   loaded;
@@ -233,7 +234,7 @@ module mlse_bank
     .loaded          (loaded),
     .overflow_pulses (overflow),
     .active          (active),
-    .ready           (est_ready),
+    .ready           (target_ready),
     .table_entries   (table_entries),
     .status_busy     (status_busy),
     .status_launch   (status_launch),
@@ -256,6 +257,9 @@ module mlse_bank
   );
 
   // target unit
+  // est_ready follows the raw core reset as well, so it is low from the moment rst_n falls. The
+  // target unit's own ready flop falls only once the reset has passed its synchronizer, and an
+  // estimate that it takes in those cycles is flushed by the table's reset.
   logic                   head_valid;
   logic [2:0]             head_subcarrier;
   logic [TARGET_BITS-1:0] head_target;
@@ -266,7 +270,7 @@ module mlse_bank
     .ready_rst_n          (ready_rst_n),
     .loaded               (loaded),
     .est_valid            (est_valid),
-    .est_ready            (est_ready),
+    .est_ready            (target_ready),
     .est_subcarrier       (est_subcarrier),
     .est_power            (est_power),
     .thresholds           (config_thresholds),
@@ -280,15 +284,20 @@ module mlse_bank
     .broadcast_target     (head_target)
   );
 
+  assign est_ready = target_ready & rst_n;
+
   // north strip
   logic [PARTITIONS-1:0]                  partition_rst_n;
+  logic [PARTITIONS-1:0]                  partition_bank_rst_n;
   logic [PARTITIONS-1:0]                  target_valid;
   logic [PARTITIONS-1:0][TARGET_BITS-1:0] target;
 
   mlse_reset_pipeline u_reset_pipeline (
-    .clk             (clk),
-    .enable          (enable),
-    .partition_rst_n (partition_rst_n)
+    .clk                  (clk),
+    .core_rst_n           (table_rst_n),
+    .enable               (enable),
+    .partition_rst_n      (partition_rst_n),
+    .partition_bank_rst_n (partition_bank_rst_n)
   );
 
   mlse_broadcast_pipeline u_broadcast_pipeline (
@@ -335,6 +344,7 @@ module mlse_bank
   mlse_detector u_detector_0 (
     .clk           (clk),
     .rst_n         (partition_rst_n[0]),
+    .bank_rst_n    (partition_bank_rst_n[0]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[0*PARTITION_CHAINS +: PARTITION_CHAINS]),
@@ -377,6 +387,7 @@ module mlse_bank
   mlse_detector u_detector_1 (
     .clk           (clk),
     .rst_n         (partition_rst_n[1]),
+    .bank_rst_n    (partition_bank_rst_n[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[1*PARTITION_CHAINS +: PARTITION_CHAINS]),
@@ -419,6 +430,7 @@ module mlse_bank
   mlse_detector u_detector_2 (
     .clk           (clk),
     .rst_n         (partition_rst_n[2]),
+    .bank_rst_n    (partition_bank_rst_n[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[2*PARTITION_CHAINS +: PARTITION_CHAINS]),
@@ -461,6 +473,7 @@ module mlse_bank
   mlse_detector u_detector_3 (
     .clk           (clk),
     .rst_n         (partition_rst_n[3]),
+    .bank_rst_n    (partition_bank_rst_n[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[3*PARTITION_CHAINS +: PARTITION_CHAINS]),
@@ -503,6 +516,7 @@ module mlse_bank
   mlse_detector u_detector_4 (
     .clk           (clk),
     .rst_n         (partition_rst_n[4]),
+    .bank_rst_n    (partition_bank_rst_n[4]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[4*PARTITION_CHAINS +: PARTITION_CHAINS]),
@@ -545,6 +559,7 @@ module mlse_bank
   mlse_detector u_detector_5 (
     .clk           (clk),
     .rst_n         (partition_rst_n[5]),
+    .bank_rst_n    (partition_bank_rst_n[5]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[5*PARTITION_CHAINS +: PARTITION_CHAINS]),
@@ -587,6 +602,7 @@ module mlse_bank
   mlse_detector u_detector_6 (
     .clk           (clk),
     .rst_n         (partition_rst_n[6]),
+    .bank_rst_n    (partition_bank_rst_n[6]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[6*PARTITION_CHAINS +: PARTITION_CHAINS]),
@@ -629,6 +645,7 @@ module mlse_bank
   mlse_detector u_detector_7 (
     .clk           (clk),
     .rst_n         (partition_rst_n[7]),
+    .bank_rst_n    (partition_bank_rst_n[7]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[7*PARTITION_CHAINS +: PARTITION_CHAINS]),

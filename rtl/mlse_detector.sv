@@ -1,14 +1,16 @@
 // Detector partition for one subcarrier
 //
 // Samples are registered at the pins, packed into the sample ring and read back by the engines of the decision
-// path in passes of 80 steps. The partition runs from a root clock gate that is open while rst_n is high and
-// for a fixed number of cycles after rst_n falls, so every flop takes its reset before the gate closes.
+// path in passes of 80 steps. The partition runs from a root clock gate that is open while rst_n is high,
+// for a fixed number of cycles after rst_n falls, and while the bank's core reset (bank_rst_n) is low, so every
+// flop takes its reset before the gate closes, whatever state the reset stage powered up in.
 // Samples are dropped until the first target has arrived, and sample 0 is the first one kept after that.
 module mlse_detector
   import mlse_pkg::*;
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             bank_rst_n,
   input  logic                             scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                             test_mode,
@@ -36,15 +38,19 @@ module mlse_detector
   // reset stage and root clock gate
   logic                    local_rst_n;
   logic [RESET_CYCLES-1:0] reset_hold;
+  logic                    bank_rst_q;
   logic                    gate_enable;
   logic                    gated_clk;
 
   always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
     reset_hold <= {reset_hold[RESET_CYCLES-2:0], local_rst_n};
+    bank_rst_q <= bank_rst_n;
   end
 
-  assign gate_enable = rst_n || local_rst_n || (|reset_hold);
+  // The reset stage has no reset, and at power-up it can hold the gate closed with rst_n low. The bank's
+  // core reset opens the gate, so a bank reset always reaches every flop behind it.
+  assign gate_enable = rst_n || local_rst_n || (|reset_hold) || !bank_rst_q;
 
   mlse_clock_gate u_root_gate (
     .clk       (clk),

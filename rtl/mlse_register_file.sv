@@ -4,6 +4,8 @@
 // A write to a register that the core uses starts a configuration transfer and waits while another is
 // pending or in flight, which keeps the register file stable as the held data of the crossing.
 // After either reset the whole set is sent twice, first with the enables cleared and then with the real ones.
+// While the core is in reset nothing crosses, so writes end at once and the reload carries them, with one
+// TARGET_P write held for it.
 module mlse_register_file
   import mlse_pkg::*;
 (
@@ -111,11 +113,14 @@ module mlse_register_file
   logic       leaving_reset;
   logic       config_idle;
   logic       config_wait;
+  logic       target_write_q;
   logic       served;
   logic       write_enable;
 
   assign leaving_reset = phase_q & ~regs_rst_n_q & (reset_wait_q != 2'd3);
-  assign config_wait = phase_q & write_q & word_q & is_config & ~config_idle & regs_rst_n_q & reset_n;
+  // In a core reset only a second target write waits, for the first one's transfer after the reload.
+  assign config_wait = phase_q & write_q & word_q & is_config & regs_rst_n_q & reset_n
+                       & (link_rst_n_q ? ~config_idle : is_target & target_write_q);
   assign served = phase_q & regs_rst_n_q & reset_n & ~config_wait;
   assign write_enable = served & write_q & word_q;
 
@@ -179,7 +184,6 @@ module mlse_register_file
   logic pending_q;
   logic in_flight_q;
   logic final_q;
-  logic target_write_q;
   logic launch;
 
   assign config_idle = ~pending_q & ~in_flight_q;
@@ -190,14 +194,12 @@ module mlse_register_file
       pending_q <= 1'b1;
       in_flight_q <= 1'b0;
       final_q <= 1'b0;
-      target_write_q <= 1'b0;
     end else begin
       if (launch) begin
         pending_q <= 1'b0;
         in_flight_q <= 1'b1;
       end else if (in_flight_q && !config_busy) begin
         in_flight_q <= 1'b0;
-        target_write_q <= 1'b0;
         if (!final_q) begin
           final_q <= 1'b1;
           pending_q <= 1'b1;
@@ -205,10 +207,19 @@ module mlse_register_file
       end
       if (write_enable && is_config) begin
         pending_q <= 1'b1;
-        if (is_target) begin
-          target_write_q <= 1'b1;
-        end
       end
+    end
+  end
+
+  // A target write made in a core reset is kept for the reload, and one caught in flight by the reset is
+  // dropped with the table that it was meant for.
+  always_ff @(posedge hclk) begin
+    if (!regs_rst_n_q || (!link_rst_n_q && in_flight_q)) begin
+      target_write_q <= 1'b0;
+    end else if (write_enable && is_target) begin
+      target_write_q <= 1'b1;
+    end else if (link_rst_n_q && in_flight_q && !config_busy) begin
+      target_write_q <= 1'b0;
     end
   end
 

@@ -2,8 +2,9 @@
 // An accepted estimate is compared with the seven power thresholds, the number of thresholds reached
 // picks one of the eight bin targets, and that target is written into the subcarrier's entry of the
 // table. The table also takes the host's target writes, which win over an estimate for the same entry
-// in the same cycle. Changed entries are broadcast first, and otherwise the valid entries are sent in
-// turn, one a cycle, so a partition that has just been enabled soon receives its target.
+// in the same cycle. Changed entries are broadcast in turn, and the valid entries are refreshed in turn, one
+// a cycle. Changes go first, but while both are waiting they take every other cycle, so a partition that
+// missed its change, or has just been enabled, still receives its target when estimates come every cycle.
 module mlse_target_unit
   import mlse_pkg::*;
 #(
@@ -151,25 +152,39 @@ module mlse_target_unit
 
   // broadcast selection
   logic [PARTITIONS-1:0] dirty_q;
+  logic [2:0]            change_last_q;
   logic [2:0]            refresh_last_q;
+  logic                  refresh_turn_q;
   logic                  change_found;
   logic [2:0]            change_index;
   logic                  refresh_found;
   logic [2:0]            refresh_index;
+  logic                  take_refresh;
   logic [PARTITIONS-1:0] change_mask;
+  logic [PARTITIONS-1:0] later_dirty;
   logic [PARTITIONS-1:0] later_valid;
+  logic [2:0]            first_dirty;
+  logic [2:0]            first_later_dirty;
   logic [2:0]            first_valid;
   logic [2:0]            first_later;
 
   always_comb begin
-    change_found = |dirty_q;
-    change_index = 3'd0;
+    // next changed entry after the last change sent, else the first one
+    for (int p = 0; p < PARTITIONS; p++) begin
+      later_dirty[p] = dirty_q[p] && (3'(p) > change_last_q);
+    end
+    first_dirty = 3'd0;
+    first_later_dirty = 3'd0;
     for (int p = PARTITIONS - 1; p >= 0; p--) begin
       if (dirty_q[p]) begin
-        change_index = 3'(p);
+        first_dirty = 3'(p);
+      end
+      if (later_dirty[p]) begin
+        first_later_dirty = 3'(p);
       end
     end
-    change_mask = change_found ? (PARTITIONS'(1) << change_index) : '0;
+    change_found = |dirty_q;
+    change_index = (|later_dirty) ? first_later_dirty : first_dirty;
 
     // next valid entry after the last one refreshed, else the first valid one
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -187,6 +202,9 @@ module mlse_target_unit
     end
     refresh_found = |table_valid_q;
     refresh_index = (|later_valid) ? first_later : first_valid;
+
+    take_refresh = refresh_found && (!change_found || refresh_turn_q);
+    change_mask = (change_found && !take_refresh) ? (PARTITIONS'(1) << change_index) : '0;
   end
 
   logic       select_valid_q;
@@ -195,19 +213,24 @@ module mlse_target_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dirty_q <= '0;
+      change_last_q <= 3'd0;
       refresh_last_q <= 3'd0;
+      refresh_turn_q <= 1'b0;
       select_valid_q <= 1'b0;
     end else begin
       dirty_q <= (dirty_q & ~change_mask) | written;
       select_valid_q <= change_found | refresh_found;
-      if (!change_found && refresh_found) begin
+      refresh_turn_q <= change_found && !take_refresh;
+      if (take_refresh) begin
         refresh_last_q <= refresh_index;
+      end else if (change_found) begin
+        change_last_q <= change_index;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    select_index_q <= change_found ? change_index : refresh_index;
+    select_index_q <= take_refresh ? refresh_index : change_index;
   end
 
   // broadcast head, read from the table a cycle after selection so it carries the newest value

@@ -38,7 +38,7 @@ set hold_room_density 0.5
 # Pins
 set pin_layer_north_south M5
 set pin_layer_east_west M4
-set pins_north {in_count* in_data* tgt_* rst_n scan_en test_mode scan_in* scan_out*}
+set pins_north {in_count* in_data* tgt_* rst_n bank_rst_n scan_en test_mode scan_in* scan_out*}
 set pins_south {clk dec_* stat_*}
 set pins_east {}
 set pins_west {}
