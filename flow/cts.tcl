@@ -126,12 +126,71 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold
 
+# Scan enable tree, through its buffers and inverters
+proc scan_enable_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending [list [[$block findBTerm $::scan_enable_port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+    lappend nets [list $net $loads]
+  }
+  return $nets
+}
+
 # Repair
 repair_limits
 repair_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # Hold buffers can be weak cells on long nets, so limits are repaired again.
 repair_limits
+
+# Repair sizes the scan enable's drivers for slew and can leave a leaf with
+# more loads than the tree is meant to have (82 in one 950 MHz partition), so
+# such a net's eastern half moves to a copy of its driver, fed as it is.
+foreach entry [scan_enable_nets] {
+  lassign $entry net loads
+  if {[llength $loads] <= $scan_enable_fanout_limit} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set master [[ord::get_db] findMaster $port_buffer]
+    set source $net
+  } else {
+    set master [[$driver getInst] getMaster]
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  set loads [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set xs [lmap load $moved {lindex $load 1}]
+  set ys [lmap load $moved {lindex [[[lindex $load 0] getInst] getLocation] 1}]
+  set name scan_enable_split_[$net getId]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setPlacementStatus PLACED
+  set split_net [odb::dbNet_create $block $name]
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $source
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $split_net
+    }
+  }
+  foreach load $moved {
+    [lindex $load 0] connect $split_net
+  }
+  puts "scan enable: [$net getName] split, [llength $moved] of [llength $loads] loads behind ${name}_buffer ([$master getName])"
+}
+
 join_groups
 detailed_placement
 estimate_parasitics -placement
@@ -143,23 +202,20 @@ global_connect
 
 # The scan enable reaches every flop, so its tree is shown.
 set fanouts {}
-set pending [list [[$block findBTerm $scan_enable_port] getNet]]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr loads
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm Y] getNet]
-    }
+set largest 0
+set largest_net ""
+foreach entry [scan_enable_nets] {
+  lassign $entry net loads
+  lappend fanouts [llength $loads]
+  if {[llength $loads] > $largest} {
+    set largest [llength $loads]
+    set largest_net [$net getName]
   }
-  lappend fanouts $loads
 }
-puts "scan enable: [llength $fanouts] nets, largest fanout [tcl::mathfunc::max {*}$fanouts]"
-if {[tcl::mathfunc::max {*}$fanouts] > $scan_enable_fanout_limit} {
-  error "scan enable: a net drives over $scan_enable_fanout_limit pins"
+puts "scan enable: [llength $fanouts] nets, largest fanout $largest on $largest_net"
+if {$largest > $scan_enable_fanout_limit} {
+  report_net $largest_net
+  error "scan enable: $largest_net drives over $scan_enable_fanout_limit pins"
 }
 
 check_placement -verbose

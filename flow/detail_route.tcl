@@ -60,7 +60,22 @@ if {[info exists signoff_repair_margins]} {
   report_slack 8_repair_start extracted
   global_route -start_incremental
   repair_setup -setup_margin $setup_floor
-  repair_timing -hold -hold_margin $hold_floor
+
+  # The router's hold repair also pads ends that meet its margin: on one top
+  # it put 794 delay cells on 400 sample inputs to mend 7 ends. Here only the
+  # ends below the margin get a delay cell each, in rounds.
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_floor \
+      -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    foreach end $ends {
+      insert_buffer -buffer_cell $hold_pad_cell -load_pins [get_property $end endpoint]
+    }
+    puts "hold: round $round padded [llength $ends] ends below $hold_floor ps"
+  }
+  if {[llength $ends]} {
+    puts "hold: [llength $ends] ends still below $hold_floor ps after three rounds"
+  }
   repair_limits
   join_groups
   detailed_placement

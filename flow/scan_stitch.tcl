@@ -27,8 +27,19 @@ proc ports_matching {pattern} {
   return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
 }
 
+# Where a cell is judged to lie. Cells listed in the landing dictionary are
+# judged where legalization will put them, all others where they stand.
+set landing {}
+
+proc spot {inst} {
+  if {[dict exists $::landing $inst]} {
+    return [dict get $::landing $inst]
+  }
+  return [$inst getLocation]
+}
+
 proc split_by_x {cells parts} {
-  set sorted [lmap item [lsort -integer -index 0 [lmap inst $cells {list [lindex [$inst getLocation] 0] $inst}]] {lindex $item 1}]
+  set sorted [lmap item [lsort -integer -index 0 [lmap inst $cells {list [lindex [spot $inst] 0] $inst}]] {lindex $item 1}]
   set size [expr {int(ceil(double([llength $sorted]) / $parts))}]
   set bands {}
   for {set part 0} {$part < $parts} {incr part} {
@@ -92,13 +103,13 @@ proc take_nearest {pool_name x y {partition ""}} {
 }
 
 proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
+  lassign [spot $a] ax ay
+  lassign [spot $b] bx by
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
 proc by_x {cells {order -increasing}} {
-  lmap item [lsort -integer $order -index 0 [lmap inst $cells {list [lindex [$inst getLocation] 0] $inst}]] {lindex $item 1}
+  lmap item [lsort -integer $order -index 0 [lmap inst $cells {list [lindex [spot $inst] 0] $inst}]] {lindex $item 1}
 }
 
 # The longest hop between neighbours of an ordered list of flops, in database units
@@ -123,15 +134,40 @@ proc nearest {inst cells} {
   return $best
 }
 
+# Where legalization will put a cell that global placement left over a
+# partition: just outside the partition's halo, on its nearest side. Each
+# box is a partition's outline with the halo, and the sides it may leave by.
+proc landing_place {inst boxes} {
+  lassign [$inst getLocation] x y
+  set cell [$inst getBBox]
+  set width [expr {[$cell xMax] - [$cell xMin]}]
+  set height [expr {[$cell yMax] - [$cell yMin]}]
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high sides
+    if {$x + $width <= $x_low || $x >= $x_high || $y + $height <= $y_low || $y >= $y_high} continue
+    set moves {}
+    foreach side $sides {
+      switch $side {
+        north {lappend moves [list [expr {$y_high - $y}] $x $y_high]}
+        south {lappend moves [list [expr {$y + $height - $y_low}] $x [expr {$y_low - $height}]]}
+        west {lappend moves [list [expr {$x + $width - $x_low}] [expr {$x_low - $width}] $y]}
+        east {lappend moves [list [expr {$x_high - $x}] $x_high $y]}
+      }
+    }
+    return [lrange [lindex [lsort -integer -index 0 $moves] 0] 1 2]
+  }
+  return [list $x $y]
+}
+
 # A top band from east to west, ending in the north strip. The south strip
 # flops are taken in one excursion, which leaves the north strip and rejoins
 # it where the two strips have flops nearest each other, because every
 # crossing of the partition row is already about 120 um long.
-proc band_order {cells north_edge} {
+proc band_order {cells north_y} {
   set north {}
   set south {}
   foreach inst $cells {
-    if {[lindex [$inst getLocation] 1] >= $north_edge} {
+    if {[lindex [spot $inst] 1] >= $north_y} {
       lappend north $inst
     } else {
       lappend south $inst
@@ -179,12 +215,12 @@ proc band_order {cells north_edge} {
   }
 
   # North flops east of the upward crossing come first, the rest after it.
-  set up_x [lindex [$up getLocation] 0]
+  set up_x [lindex [spot $up] 0]
   set before {}
   set after {}
   foreach inst $north {
     if {$inst eq $down || $inst eq $up} continue
-    if {[lindex [$inst getLocation] 0] >= $up_x} {
+    if {[lindex [spot $inst] 0] >= $up_x} {
       lappend before $inst
     } else {
       lappend after $inst
@@ -361,6 +397,25 @@ if {![dict size $through]} {
     }
   }
 
+  # Landing places of the column flops. The west block's fence closes the
+  # first partition's west side.
+  set halo [expr {round($macro_halo * $dbu)}]
+  set boxes {}
+  foreach item $partitions {
+    set box [[lindex $item 1] getBBox]
+    set sides {north south east}
+    if {$item ne [lindex $partitions 0]} {
+      lappend sides west
+    }
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] $sides]
+  }
+  set column_landing {}
+  foreach inst [concat {*}[dict values $columns]] {
+    dict set column_landing $inst [landing_place $inst $boxes]
+  }
+  set row_middle [expr {([[[lindex $partitions 0 1] getBBox] yMin] + $north_edge) / 2}]
+
   # Chain heads and tails are the west block flops nearest the corner where
   # the scan pins and the north strip meet.
   set west_core [expr {[dict exists $west $core_clock] ? [dict get $west $core_clock] : {}}]
@@ -514,39 +569,65 @@ if {![dict size $through]} {
     }
     set parts [llength $chains]
     set bands [lmap north [split_by_x $north_own $parts] south [split_by_x $south_own $parts] {concat $north $south}]
-    # Split by x alone, a band's south strip flops can lie far east or west of
-    # its north strip flops, and its crossing of the row then also runs along
-    # it. Where a band's way back would hop further than the scan hop limit,
-    # each south strip flop of the column joins the band that holds its
-    # nearest north strip flop instead.
-    set longest 0
-    foreach band $bands {
-      set longest [expr {max($longest, [longest_hop [band_order $band $north_edge]])}]
+    set orders [lmap band $bands {band_order $band $north_edge}]
+
+    # The bands are judged where legalization will put their flops. Global
+    # placement leaves some of them over the partition, where they count as
+    # south strip flops although many land in the north strip or a channel,
+    # so the crossings chosen on those places can come out far longer.
+    set ::landing $column_landing
+    set bar [expr {round(($scan_hop_limit - $scan_hop_margin) * $dbu)}]
+    set longest [tcl::mathfunc::max 0 {*}[lmap order $orders {longest_hop $order}]]
+
+    # Where a band would hop further than that, the column is stitched again
+    # on the landing places, and a flop that lands in the row's upper half,
+    # channels included, counts as north strip. Each strip is split evenly
+    # first. Where that still hops too far, each south strip flop joins the
+    # band that holds its nearest north strip flop, so that no band holds
+    # south strip flops far along the row from all of its north strip flops,
+    # at the cost of uneven chains. Failing both, the stitch with the
+    # shortest longest hop is kept.
+    set north_own {}
+    set south_own {}
+    foreach inst $own {
+      if {[lindex [spot $inst] 1] >= $row_middle} {
+        lappend north_own $inst
+      } else {
+        lappend south_own $inst
+      }
     }
-    if {$longest > $scan_hop_limit * $dbu && [llength $north_own]} {
+    if {$longest > $bar && [llength $north_own]} {
+      set tries [list [list $longest $orders "kept as placed"]]
       set north_bands [split_by_x $north_own $parts]
-      set south_bands [lrepeat $parts {}]
-      foreach inst $south_own {
-        set best ""
-        for {set part 0} {$part < $parts} {incr part} {
-          foreach other [lindex $north_bands $part] {
-            set d [distance $inst $other]
-            if {$best eq "" || $d < $best} {
-              set best $d
-              set best_part $part
+      set even [lmap north $north_bands south [split_by_x $south_own $parts] {band_order [concat $north $south] $row_middle}]
+      set even_longest [tcl::mathfunc::max 0 {*}[lmap order $even {longest_hop $order}]]
+      lappend tries [list $even_longest $even "restitched with the strips split evenly"]
+
+      if {$even_longest > $bar} {
+        set south_bands [lrepeat $parts {}]
+        foreach inst $south_own {
+          set best ""
+          for {set part 0} {$part < $parts} {incr part} {
+            foreach other [lindex $north_bands $part] {
+              set d [distance $inst $other]
+              if {$best eq "" || $d < $best} {
+                set best $d
+                set best_part $part
+              }
             }
           }
+          lset south_bands $best_part [concat [lindex $south_bands $best_part] [list $inst]]
         }
-        lset south_bands $best_part [concat [lindex $south_bands $best_part] [list $inst]]
+        set grouped [lmap north $north_bands south $south_bands {band_order [concat $north $south] $row_middle}]
+        set grouped_longest [tcl::mathfunc::max 0 {*}[lmap order $grouped {longest_hop $order}]]
+        lappend tries [list $grouped_longest $grouped "restitched with south strip flops grouped by nearest north strip flop"]
       }
-      set bands [lmap north $north_bands south $south_bands {concat $north $south}]
-      set regrouped 0
-      foreach band $bands {
-        set regrouped [expr {max($regrouped, [longest_hop [band_order $band $north_edge]])}]
-      }
-      puts "scan: $name bands regrouped by nearest north strip flop, longest hop [format %.1f [expr {double($longest) / $dbu}]] um before, [format %.1f [expr {double($regrouped) / $dbu}]] um after"
+      lassign [lindex [lsort -integer -index 0 $tries] 0] after orders how
+      puts "scan: $name bands $how, longest hop [format %.1f [expr {double($longest) / $dbu}]] um as placed, [format %.1f [expr {double($after) / $dbu}]] um after, judged on landing places"
     }
-    foreach chain $chains band $bands {
+    set ::landing {}
+
+    foreach chain $chains order $orders {
       lassign $chain scan_out driver
       set head [lrange $spare 0 [expr {$west_head_flops - 1}]]
       set spare [lrange $spare $west_head_flops end]
@@ -574,7 +655,7 @@ if {![dict size $through]} {
 
       # Way back: the band of this column from east to west, the transit
       # flops and the tail.
-      set order [concat [band_order $band $north_edge] [dict get $inbound $scan_out] $tail]
+      set order [concat $order [dict get $inbound $scan_out] $tail]
       stitch [$driver getNet] $order $scan_out
       puts "scan: chain through $name/[[$driver getMTerm] getName], [expr {[llength $out] + [llength $order]}] top flops, to [$scan_out getName]"
     }

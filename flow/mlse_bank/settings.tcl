@@ -91,16 +91,15 @@ set scan_in_ports scan_in*
 set scan_out_ports scan_out*
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 set chain_length_limit 3500
-# No scan hop may be longer than this, in microns. The bar checks the chain
-# plan, not timing: it is there to catch a hop that skips a column, two
-# pitches (219 um). A crossing of the partition row runs from a flop at the
-# foot of one strip to one at the top of the other (up to 131 um) and some
-# way along it, which came to 196 um in one placement (run record place-8),
-# so the bar sits at 210 um. The kit's scan flops keep SI arcs without a
-# condition on SE, so every hop is timed at the mission clock as well as at
-# the 10 ns shift clock, and the 180 um hops of signoff-4 kept more than
-# 0.5 ns of setup slack at SS.
-set scan_hop_limit 210.0
+# No scan hop may be longer than this, in microns. The bar guards the chain
+# plan: its longest needed hop crosses the partition row with up to half a
+# partition width along it (165 um in run place-6), while a hop that skips a
+# column is two pitches (219 um).
+set scan_hop_limit 180.0
+# The stitch keeps this far inside the limit, judging each hop where
+# legalization will put its flops, because legalization then moved hops
+# up to 3 um from those places.
+set scan_hop_margin 5.0
 set synchronizer_first_stage {*meta_q*}
 set west_chains {clk hclk}
 set west_head_flops 1
@@ -147,8 +146,12 @@ set antenna_diode {}
 # Detailed routing
 set route_iterations 64
 # After routing, setup and hold are repaired once more on sign-off's parasitics,
-# to 5 and 3 ps (run record top-1).
-set signoff_repair_margins {5 3}
+# to 5 and 8 ps (run record top-1). On the same parasitics sign-off read the
+# 950 MHz top's estimate inputs 3.6 ps worse than the router did, since it takes
+# another reference register for the port budgets (run record flat-2), so hold
+# keeps 8 ps. Every end below that is an input.
+set signoff_repair_margins {5 8}
+set hold_pad_cell HB1xp67_ASAP7_75t_R
 
 # Finish
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
