@@ -117,9 +117,11 @@ reset_write     an 800-cycle core reset with writes of THRESHOLD_0,   no wait st
                 one with a TARGET_5 write (run                        waits of 16 ``hclk`` at most, ``est_ready``
                 ``reset_sweep+reset_write``)                          within 64 cycles of the reset's end
 broadcast       an estimate at every edge for seven subcarriers, each the eighth starts with its kept target within
-                changing its entry; the eighth enabled with a kept    32 + 48 cycles (STATUS), and a pass that starts
-                target (case A) or written twelve times while it runs 16 + 24 cycles after a write uses it
-                (case B) (run ``target_change+broadcast``)
+                changing its entry; the eighth enabled with a kept    48 + 48 cycles (STATUS), and a pass that starts
+                target (case A) or written twelve times while it runs 16 + 24 cycles after a write uses it; a
+                (case B); with no other traffic, eight estimates for  pass whose last sample arrives 9 cycles after
+                subcarrier 1, each just after one for subcarrier 4    the estimate uses it (case C)
+                (case C) (run ``target_change+broadcast``)
 =============== ===================================================== ==================================================
 
 The power-up case that the ``power_up`` test is there for shows only from a two-state start in which a
@@ -130,7 +132,7 @@ with the reset check.
 
 All twelve runs take 3.7 s together in sign-off's simulator (run mut_mlse_bank), against a budget of 40 s.
 
-Two of the checks depend on exact timing, and the bench derives that timing from what it sees at the ports:
+Three of the checks depend on exact timing, and the bench derives that timing from what it sees at the ports:
 
 * In ``reset_fabric`` the TARGET write's data phase ends at an ``hclk`` edge and ``hresetn`` falls at the next
   falling edge. The write would need one more ``hclk`` edge to launch and about four core cycles to cross, while
@@ -143,6 +145,15 @@ Two of the checks depend on exact timing, and the bench derives that timing from
   partition samples its pins from the second edge after that (its reset stage, then its pin registers), and the
   stream starts so that its first 6 samples arrive at that edge. Starting one cycle earlier makes the bench fail
   on the unchanged design, because those samples arrive while the partition is still in reset.
+* In case C of ``broadcast`` every entry is valid and nothing else changes the table, so a change of entry 1 is
+  sent ahead of the refresh and is in partition 1 at most 7 + 1 cycles after its estimate is taken. Because
+  entry 4 changed just before, the round-robin of changes has to wrap to find entry 1. The bench holds the
+  stream one sample short of each pass and sends that sample so that it arrives 9 cycles after the estimate,
+  and the pass must then use the new target. On the unchanged design the target is in the partition's pin
+  register 8 cycles after the estimate and the pass starts 7 cycles later. A change that waits for the
+  refresh instead can be up to 16 cycles late, because the refresh then takes every other cycle over eight
+  entries. The eight changes are therefore taken at every second cycle of a 16-cycle round, so that they meet
+  the refresh at each point of it.
 
 Mutants
 -------
@@ -327,3 +338,13 @@ run passed, with 4.8 decisions a cycle and a latency of 246 cycles, and the draw
 partition 2, 20, 21, 26, 94 and 105, and top 5, 90 and 103, for 86.7% and 90.0% at the partition and 96.7% and
 90.0% at the top and the ECO revision, with 99.5% of lines and branches covered at the partition and 99.7% at
 the top. The mutant proofs work on the RTL alone, so those of release 1.0 stand for the grade.
+
+The run signoff-12 (7d3f59e, ``runs/signoff-12_repairs.rst``) drew the partition's mutants again and left
+the same survivors, 2, 20, 21, 26, 94 and 105 (26 of 30 and 18 of 20). The top's RTL had changed, and its
+draw left 5, 90, 103 and a new one, 12, in the target unit's round-robin of changed entries
+(``first_dirty``, entry 1 taken as 3 when the round-robin wraps): the change then waits for the refresh,
+which still delivers it within the 26 cycles of the interface description. Case C of ``broadcast`` was
+added for it after that run. With it ``signoff run signoff/mlse_bank.toml --only coverage,mutants -j 4``
+in a scratch checkout of the same RTL catches 12 (29 of 30 and 18 of 20, 99.7% of lines and branches), and
+case C fails with the mutant written into the RTL by hand (``subcarrier 1: pass 2 used the alternate
+target, but only the primary was in force``).
