@@ -183,9 +183,10 @@ def flat_tests(args, build):
     dropped.write_text(text[:start] + text[end:])
     results.append(expect_failure("flat net without parasitics", session("dropped", dropped), "loaded nets without parasitics"))
 
-    # A net one stage before it, wholly in the top, fifty times heavier, which slows the crossing path. The
-    # entering net itself won't do: in the flat view the partition's SPEF, read under the instance's path,
-    # annotates it last.
+    # A net one stage before it, wholly in the top, two hundred times heavier, which slows the crossing path
+    # past its slack: the worst crossing path of the 850 MHz top of run record repair-1 keeps 200 ps, and
+    # fifty times the load left it at +28 ps. The entering net itself won't do: in the flat view the
+    # partition's SPEF, read under the instance's path, annotates it last.
     if entry < 2 or points[entry - 2].startswith("u_detector_"):
         print("selftest: the worst crossing path has no top net before the one that enters the partition")
         return results + [False]
@@ -198,12 +199,12 @@ def flat_tests(args, build):
     for line in text[start:end].split("\n"):
         parts = line.split()
         if line.startswith("*D_NET"):
-            parts[2] = repr(float(parts[2]) * 50)
+            parts[2] = repr(float(parts[2]) * 200)
             line = " ".join(parts)
         elif line.startswith("*"):
             section = line.split()[0] if parts else section
         elif section == "*CAP" and parts:
-            parts[-1] = repr(float(parts[-1]) * 50)
+            parts[-1] = repr(float(parts[-1]) * 200)
             line = " ".join(parts)
         block.append(line)
     slowed = build / "top_net_slowed.spef"
