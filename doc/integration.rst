@@ -7,27 +7,24 @@ the target unit and the crossings in a 30 um block at the west end. The chip see
 contains the partitions, and its LEF and timing views cover them. The partition's own views are handed off as
 well, for flat timing across the hierarchy.
 
-There are two revisions of the top, both signed off. The ECO revision moves the decision pins
+There are two revisions of the top. The ECO revision moves the decision pins
 to the east edge and widens three port budgets, and keeps the partitions and the clock tree as they are.
-Each revision comes in two speed grades: release 1.0's 850 MHz, which the sections below describe, and the
-950 MHz grade, whose differences are in section "The 950 MHz speed grade".
+Each revision comes in two speed grades: 850 MHz, which the sections below describe, and the 950 MHz grade,
+whose differences are in section "The 950 MHz speed grade".
 
 ============ ======================= ============================== ===========================================
 Revision     Top layout              Constraints                    Sign-off
 ============ ======================= ============================== ===========================================
-base         ``build/mlse_bank``     ``mlse_bank_{func,shift}``     signoff-10 (b5f10bb), SIGNOFF PASS
-eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` signoff-10 (b5f10bb), SIGNOFF PASS
+base         ``build/mlse_bank``     ``mlse_bank_{func,shift}``     signoff-12 (7d3f59e), SIGNOFF FAIL on power
+eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` signoff-12 (7d3f59e), SIGNOFF FAIL on power
 ============ ======================= ============================== ===========================================
 
-The partition is the same in both. Release 1.0 (02c90bf) signed all three levels off in signoff-6
-(``runs/signoff-6_release_run.rst``). Release 1.1 (b5f10bb) keeps release 1.0's partition, byte for byte, and
-lays the top and its ECO revision out again with the top's estimates from the clock tree on (run record
-cts-4, flow change 0a776e8). Its run, signoff-10 (``runs/signoff-10_release_1_1.rst``), built and signed
-off all three levels of both grades from a clean checkout of b5f10bb with the sign-off command's release
-bars, and built the four hand-off folders; it repeated every figure of signoff-9 (at 0a776e8, record
-``runs/signoff-9_release_1_1.rst``), which the figures below quote. Release 1.0's own figures stand in the
-README. Constraint names are those of
-``constraints/*.sdc``.
+The partition is the same in both. The figures below are those of run signoff-12
+(``runs/signoff-12_repairs.rst``), on the layouts of commit 7d3f59e, which repair four RTL defects of release
+1.1 (run record repair-1). That run failed only release 1.2's power goals, and at the tops the level check
+that follows from the partition's verdict, so no configuration is signed off and ``make handoff`` refuses
+these layouts. The last signed-off state is release 1.1 (b5f10bb, run signoff-10), whose figures are in
+``doc/releases.rst``. Constraint names are those of ``constraints/*.sdc``.
 
 Pins
 ----
@@ -39,18 +36,18 @@ corner.
 =====  =====  ====  ====================  ========================================
 Edge   Layer  Pins  Span (um)             Ports
 =====  =====  ====  ====================  ========================================
-north  M5     1     x 5.484               ``est_ready``
-north  M5     1     x 5.580               ``est_valid``
-north  M5     3     x 8.652 to 8.940      ``est_subcarrier[2:0]``
-north  M5     12    x 19.020 to 24.012    ``est_power[11:0]``
-north  M5     51    x 53.868 to 62.028    ``eq_data_0[47:0]``, ``eq_count_0[2:0]``
-north  M5     51    x 163.116 to 171.276  ``eq_data_1[47:0]``, ``eq_count_1[2:0]``
-north  M5     51    x 272.460 to 280.620  ``eq_data_2[47:0]``, ``eq_count_2[2:0]``
-north  M5     51    x 381.708 to 389.868  ``eq_data_3[47:0]``, ``eq_count_3[2:0]``
-north  M5     51    x 491.052 to 499.212  ``eq_data_4[47:0]``, ``eq_count_4[2:0]``
-north  M5     51    x 600.300 to 608.460  ``eq_data_5[47:0]``, ``eq_count_5[2:0]``
-north  M5     51    x 709.644 to 717.804  ``eq_data_6[47:0]``, ``eq_count_6[2:0]``
-north  M5     51    x 818.892 to 827.052  ``eq_data_7[47:0]``, ``eq_count_7[2:0]``
+north  M5     1     x 4.332               ``est_ready``
+north  M5     1     x 5.196               ``est_valid``
+north  M5     3     x 8.556 to 9.132      ``est_subcarrier[2:0]``
+north  M5     12    x 17.772 to 23.244    ``est_power[11:0]``
+north  M5     51    x 53.964 to 62.796    ``eq_data_0[47:0]``, ``eq_count_0[2:0]``
+north  M5     51    x 163.212 to 172.044  ``eq_data_1[47:0]``, ``eq_count_1[2:0]``
+north  M5     51    x 272.556 to 281.388  ``eq_data_2[47:0]``, ``eq_count_2[2:0]``
+north  M5     51    x 381.804 to 390.636  ``eq_data_3[47:0]``, ``eq_count_3[2:0]``
+north  M5     51    x 491.148 to 499.980  ``eq_data_4[47:0]``, ``eq_count_4[2:0]``
+north  M5     51    x 600.396 to 609.228  ``eq_data_5[47:0]``, ``eq_count_5[2:0]``
+north  M5     51    x 709.740 to 718.572  ``eq_data_6[47:0]``, ``eq_count_6[2:0]``
+north  M5     51    x 818.988 to 827.820  ``eq_data_7[47:0]``, ``eq_count_7[2:0]``
 south  M5     17    x 128.460 to 129.996  ``dec_valid_0``, ``dec_symbols_0[15:0]``
 south  M5     17    x 237.804 to 239.340  ``dec_valid_1``, ``dec_symbols_1[15:0]``
 south  M5     17    x 347.052 to 348.588  ``dec_valid_2``, ``dec_symbols_2[15:0]``
@@ -58,26 +55,33 @@ south  M5     17    x 456.396 to 457.932  ``dec_valid_3``, ``dec_symbols_3[15:0]
 south  M5     17    x 565.644 to 567.180  ``dec_valid_4``, ``dec_symbols_4[15:0]``
 south  M5     17    x 674.988 to 676.524  ``dec_valid_5``, ``dec_symbols_5[15:0]``
 south  M5     17    x 784.236 to 785.772  ``dec_valid_6``, ``dec_symbols_6[15:0]``
-south  M5     17    x 844.908 to 851.244  ``dec_symbols_7[15:0]``, ``dec_valid_7``
+south  M5     17    x 845.388 to 852.684  ``dec_valid_7``, ``dec_symbols_7[15:0]``
 west   M4     18    y 0.780 to 132.684    ``scan_in[17:0]``
 west   M4     32    y 0.972 to 142.284    ``hwdata[31:0]``
-west   M4     32    y 42.156 to 71.436    ``hrdata[31:0]``
-west   M4     1     y 52.524              ``hreadyout``
-west   M4     1     y 53.484              ``hsel``
-west   M4     1     y 53.580              ``hwrite``
-west   M4     2     y 53.676 to 142.380   ``htrans[1:0]``
-west   M4     12    y 53.772 to 142.572   ``haddr[11:0]``
-west   M4     3     y 54.060 to 54.252    ``hsize[2:0]``
-west   M4     1     y 54.540              ``hready``
-west   M4     1     y 54.636              ``hclk``
-west   M4     1     y 67.308              ``hresetn``
-west   M4     1     y 68.460              ``rst_n``
-west   M4     1     y 70.956              ``hresp``
-west   M4     18    y 71.052 to 133.452   ``scan_out[17:0]``
-west   M4     1     y 74.604              ``clk``
-west   M4     1     y 110.700             ``scan_en``
-west   M4     1     y 110.796             ``test_mode``
+west   M4     32    y 50.028 to 109.356   ``hrdata[31:0]``
+west   M4     1     y 70.188              ``hresp``
+west   M4     18    y 70.380 to 133.452   ``scan_out[17:0]``
+west   M4     1     y 93.036              ``clk``
+west   M4     1     y 102.252             ``hreadyout``
+west   M4     2     y 102.636 to 142.380  ``htrans[1:0]``
+west   M4     1     y 102.732             ``hsel``
+west   M4     1     y 103.020             ``hwrite``
+west   M4     3     y 103.212 to 103.596  ``hsize[2:0]``
+west   M4     12    y 103.884 to 142.572  ``haddr[11:0]``
+west   M4     1     y 104.748             ``hready``
+west   M4     1     y 104.940             ``hclk``
+west   M4     1     y 120.684             ``hresetn``
+west   M4     1     y 122.220             ``rst_n``
+west   M4     1     y 128.460             ``scan_en``
+west   M4     1     y 128.556             ``test_mode``
 =====  =====  ====  ====================  ========================================
+
+===  ======  =====  ======  ==========
+Pin  Use     Layer  Shapes  Width (um)
+===  ======  =====  ======  ==========
+VDD  power   M7     167     0.544
+VSS  ground  M7     167     0.544
+===  ======  =====  ======  ==========
 
 In the ECO revision the 136 decision pins leave the south edge and sit on the east edge on M4, ordered from
 the south-east corner northward with partition 7's bus southmost, so that no two buses cross. Every other pin
@@ -119,15 +123,15 @@ partition's clock pin on its south edge. ``hclk`` has an ordinary tree inside th
 
 The port budgets count from the mean clock arrival at the bank's own registers, not from the pin. The chip's
 tree must therefore treat each clock pin as a sink with that insertion delay, so that the registers on both
-sides of a port see the clock together. The top's timing views carry it as a clock tree path. Signoff-9
-measured these mean arrivals at the base revision (the ECO revision's ``clk`` arrivals are 0.667, 0.539 and
-0.463 ns, its ``hclk`` arrivals the same):
+sides of a port see the clock together. The top's timing views carry it as a clock tree path. Signoff-12
+measured these mean arrivals at the base revision (the ECO revision's ``clk`` arrivals are 0.666, 0.532 and
+0.453 ns, its ``hclk`` arrivals the same):
 
 ======== ========= ========= =========
 Clock    SS        TT        FF
 ======== ========= ========= =========
-``clk``  0.664 ns  0.536 ns  0.461 ns
-``hclk`` 0.121 ns  0.091 ns  0.075 ns
+``clk``  0.664 ns  0.530 ns  0.452 ns
+``hclk`` 0.108 ns  0.081 ns  0.066 ns
 ======== ========= ========= =========
 
 Resets
@@ -136,7 +140,9 @@ Resets
 ``rst_n`` resets the core and ``hresetn`` the fabric side. Both are active low and asynchronous to everything,
 and may be asserted alone or together at any time. Each enters through a reset synchronizer in its own domain
 and another in the other domain, and the constraints bound the pin-to-synchronizer wire to one core period
-(1.176 ns) with no hold check. In ``test_mode`` the raw pins drive the reset trees, so the tester controls them.
+(1.176 ns) with no hold check. ``rst_n`` also gates ``est_ready`` directly, so that ``est_ready`` is low before
+the first ``clk`` edge of a core reset; that path is bounded to the core period less ``est_ready``'s output
+budget. In ``test_mode`` the raw pins drive the reset trees, so the tester controls them.
 
 =========== ================== ==========================================================================
 Reset       Minimum pulse      Reason
@@ -171,18 +177,17 @@ every M7 strap, so the chip grid's own drop from the bumps to M7 comes on top of
 ================================ ========================== =========================================
 Figure                           Value                      Run
 ================================ ========================== =========================================
-bank power, workload at TT       273.7 mW (ECO 273.8 mW)    signoff-9
-of which partitions              8 x 33.56 mW               signoff-9 (the configuration's figure)
-partition power, its own run     33.58 mW                   signoff-9
-static drop, top                 0.60% (VDD), 0.59% (VSS)   signoff-9, both revisions
-static drop, partition           0.61% (VDD), 0.59% (VSS)   signoff-9
+bank power, workload at TT       274.98 mW (ECO 275.18 mW)  signoff-12
+of which partitions              8 x 33.72 mW               signoff-12 (the configuration's figure)
+partition power, its own run     33.72 mW                   signoff-12
+static drop, top                 0.60% (VDD), 0.60% (VSS)   signoff-12, both revisions
+static drop, partition           0.61% (VDD), 0.59% (VSS)   signoff-12
 ================================ ========================== =========================================
 
-At 274 mW the bank draws about 390 mA. The power is an estimate. The SRAM has a typical view only, and each
+At 275 mW the bank draws about 390 mA. The power is an estimate. The SRAM has a typical view only, and each
 SRAM is counted at its view's figure plus 3 mW. Activity comes from a zero-delay simulation of the workload,
-so glitch power is left out. The top counts each partition at 33.56 mW, set in its sign-off configuration
-because the partition's timing view carries no power, while the partition's run gives 33.58 mW. The difference
-is 0.13 mW over the eight partitions.
+so glitch power is left out. The top counts each partition at the figure of the partition's own run, set in
+its sign-off configuration because the partition's timing view carries no power.
 
 Port budgets
 ------------
@@ -203,6 +208,7 @@ scan chains 0 to 16                 clk   40% (471 ps) in ``func``         as ba
 scan chain 17                       hclk  40% (1,600 ps) in ``func``       as base
 every port in ``shift``             own   40% of 10 ns (4,000 ps)          as base
 ``rst_n``, ``hresetn``              none  1.176 ns to the synchronizers    as base
+``rst_n`` to ``est_ready``          none  705 ps                           588 ps
 =================================== ===== ================================ ================================
 
 The hand-off SDC states each budget as a plain number against its clock and a reference pin, the clock pin of
@@ -240,23 +246,24 @@ widens the sample, estimate and decision budgets to 50%, with buffers as the onl
 provisions"). No flop is added, the partitions keep their GDS, LEF, views and netlist, and the top's clock tree
 is frozen. The AHB-Lite and scan budgets stay as in the base.
 
-Sign-off figures of the two revisions, both from signoff-9 (0a776e8), repeated by signoff-10 (b5f10bb):
+Sign-off figures of the two revisions, both from signoff-12 (7d3f59e):
 
-====================================== ===================== =====================
-Figure                                 base                  eco
-====================================== ===================== =====================
-setup slack, func, SS                  +0.186 ns             +0.070 ns
-worst setup path                       ``scan_in[6]`` in     ``est_power[8]`` in
-decision outputs, setup at SS          +0.193 ns (40%)       +0.147 ns (50%)
-hold slack, SS / FF                    +0.043 / +0.012 ns    +0.043 / +0.012 ns
-static drop, VDD / VSS                 0.60% / 0.59%         0.60% / 0.59%
-power, workload at TT                  273.72 mW             273.82 mW
-placed standard cells of the top       11,181                11,019
-instances added / moved / resized      --                    386 / 272 / 312 (970 of 2,000)
-instances removed                      --                    548 (repeaters of the old paths)
-clock tree, logic, outline, ports      --                    0 changes each (frozen check)
-flat timing, setup / hold              +47.4 / +12.2 ps      +45.5 / +12.2 ps
-====================================== ===================== =====================
+====================================== ======================== ========================
+Figure                                 base                     eco
+====================================== ======================== ========================
+setup slack, func, SS                  +0.198 ns                +0.061 ns
+worst setup path                       into ``u_detector_7``    ``est_power[11]`` in
+                                       (``rst_n``)
+decision outputs, setup at SS          +0.202 ns (40%)          +0.193 ns (50%)
+hold slack, SS / FF                    +0.036 / +0.011 ns       +0.034 / +0.011 ns
+static drop, VDD / VSS                 0.60% / 0.60%            0.60% / 0.60%
+power, workload at TT                  274.98 mW                275.18 mW
+placed standard cells of the top       10,306                   10,441
+instances added / moved / resized      --                       651 / 284 / 285 (1,220 of 2,000)
+instances removed                      --                       516 (repeaters of the old paths)
+clock tree, logic, outline, ports      --                       0 changes each (frozen check)
+flat timing, setup / hold              +44.9 / +11.2 ps         +44.9 / +11.2 ps
+====================================== ======================== ========================
 
 The ECO's run record (``runs/eco-1_east_decisions.rst``) gives each partition's decision slack before and after
 the change and the congestion at the east end; its picture is ``doc/images/mlse_bank_eco_east.png``.
@@ -266,22 +273,19 @@ The 950 MHz speed grade
 
 The faster grade is the same bank with the core clock at 950 MHz: the same pins, outline, floorplan, supplies,
 resets, scan and revisions, from the same RTL. What changes for chip integration is the core clock, the budgets
-that follow it in ps, the clock arrivals and the power. Its levels were first signed off in signoff-7
-(``runs/signoff-7_grade_950.rst``): partition at e87cb84, base top at ed906d2, ECO revision at 0fa0daa, each
-SIGNOFF PASS. Release 1.1 is commit b5f10bb: its run signoff-10 (``runs/signoff-10_release_1_1.rst``) built
-and signed off both grades from one clean checkout with the release bars, each of the six configurations
-SIGNOFF PASS, and built the four hand-off folders (``build/handoff`` and ``build/handoff_950``, base and eco
-in each). The figures below are signoff-9's (0a776e8), which signoff-10 repeated.
+that follow it in ps, the clock arrivals and the power. Release 1.1 (b5f10bb, run signoff-10) signed both grades
+off. The figures below are those of signoff-12 (7d3f59e), which, as at 850 MHz, failed release 1.2's power goals
+and the tops' level check alone.
 
 =========== ========= =================== ================= ==============================================
-Clock       Port      ``func``            ``shift``         Change from release 1.0
+Clock       Port      ``func``            ``shift``         Change from the 850 MHz grade
 =========== ========= =================== ================= ==============================================
 core        ``clk``   1.052 ns (950 MHz)  10 ns (100 MHz)   period only; uncertainty 35 / 8 ps, 5% OCV as before
 fabric      ``hclk``  4.0 ns (250 MHz)    10 ns (100 MHz)   none
 =========== ========= =================== ================= ==============================================
 
-Port budgets of the grade, as shares of the same periods as in release 1.0 (minimum delays 0, the same driving
-cell and load):
+Port budgets of the grade, as the same shares of its own periods (minimum delays 0, the same driving cell and
+load):
 
 =================================== ===== ================================ ================================
 Interface                           Clock base                             eco
@@ -295,34 +299,35 @@ scan chains 0 to 16                 clk   40% (421 ps) in ``func``         as ba
 scan chain 17                       hclk  40% (1,600 ps) in ``func``       as base
 every port in ``shift``             own   40% of 10 ns (4,000 ps)          as base
 ``rst_n``, ``hresetn``              none  1.052 ns to the synchronizers    as base
+``rst_n`` to ``est_ready``          none  631 ps                           526 ps
 =================================== ===== ================================ ================================
 
-The grade's partition clocks its own registers as release 1.0's does; its timing views carry that insertion.
+The grade's partition clocks its own registers as the 850 MHz one does; its timing views carry that insertion.
 Mean ``clk`` arrivals at the bank's registers: sign-off's figure at SS, and the layout flow's clock reports on
 its own extraction at the three corners (``build/grade_950/LEVEL/clock_final_CORNER.txt``), which read about
-35 ps earlier at SS than sign-off:
+25 ps earlier at SS than sign-off:
 
 ======================== ============ ========= ========= =========
 Revision                 sign-off SS  flow SS   flow TT   flow FF
 ======================== ============ ========= ========= =========
-base, ``clk``            0.653 ns     0.618 ns  0.494 ns  0.422 ns
-eco, ``clk``             0.660 ns     0.622 ns  0.497 ns  0.424 ns
-both, ``hclk``           --           0.120 ns  0.089 ns  0.072 ns
+base, ``clk``            0.661 ns     0.637 ns  0.510 ns  0.437 ns
+eco, ``clk``             0.666 ns     0.639 ns  0.512 ns  0.438 ns
+both, ``hclk``           0.142 ns     0.138 ns  0.105 ns  0.087 ns
 ======================== ============ ========= ========= =========
 
-Power and drop of the grade, from signoff-9 (workload at TT, SRAMs on their typical view plus 3 mW each):
+Power and drop of the grade, from signoff-12 (workload at TT, SRAMs on their typical view plus 3 mW each):
 
 ================================ ========================== =========================================
 Figure                           Value                      Run
 ================================ ========================== =========================================
-bank power                       292.96 mW (ECO 293.04 mW)  signoff-9
-of which partitions              8 x 35.88 mW               signoff-9 (the configuration's figure)
-partition power, its own run     35.88 mW                   signoff-9
-static drop, top                 0.64% (VDD), 0.63% (VSS)   signoff-9, both revisions
-static drop, partition           0.64% (VDD), 0.62% (VSS)   signoff-9
+bank power                       295.09 mW (ECO 295.18 mW)  signoff-12
+of which partitions              8 x 36.16 mW               signoff-12 (the configuration's figure)
+partition power, its own run     36.16 mW                   signoff-12
+static drop, top                 0.64% (VDD), 0.64% (VSS)   signoff-12, both revisions
+static drop, partition           0.64% (VDD), 0.62% (VSS)   signoff-12
 ================================ ========================== =========================================
 
-At 293 mW the bank draws about 420 mA at 0.7 V. The chip grid's own drop to M7 comes on top, as in release 1.0.
+At 295 mW the bank draws about 420 mA at 0.7 V. The chip grid's own drop to M7 comes on top, as at 850 MHz.
 
 Which views belong to which grade: each grade's views are built from its own layouts and runs, and the two must
 not be mixed, because the partition's timing views and the top's SDC differ in the clock and every budget.
@@ -330,7 +335,7 @@ not be mixed, because the partition's timing views and the top's SDC differ in t
 =============== ================================ ================================ =========================
 Grade           Layouts and sign-off runs        Hand-off folders                 Constraints read with
 =============== ================================ ================================ =========================
-850 MHz (1.0)   ``build/LEVEL``,                 ``build/handoff/base``,          ``MLSE_GRADE`` unset or
+850 MHz         ``build/LEVEL``,                 ``build/handoff/base``,          ``MLSE_GRADE`` unset or
                 ``build/signoff/LEVEL``          ``build/handoff/eco``            850
 950 MHz         ``build/grade_950/LEVEL``,       ``build/handoff_950/base``,      ``MLSE_GRADE`` = 950
                 ``build/grade_950/signoff/       ``build/handoff_950/eco``
@@ -383,7 +388,7 @@ What is not covered
 -------------------
 
 * The rule deck samples windows of each die: 273 of the top's 1,365 windows at each revision and 36 of the
-  partition's 120, in signoff-6 and again in signoff-9. Windows outside that draw are unchecked.
+  partition's 120, in signoff-6, signoff-9 and signoff-12. Windows outside that draw are unchecked.
 * The SRAM (``fakeram7_128x64``) has no layout. Its cells are empty in both GDS files and were judged by their
   LEF pins, so the chip must merge a real SRAM layout before tape-out.
 * Power, drop and every path into an SRAM rest on the SRAM's typical view.

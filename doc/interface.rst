@@ -113,8 +113,10 @@ enabled. A detector runs in passes of N windows (N is the engine count in ``ID``
 target that reached the partition before the pass started, so a new target takes effect at a pass boundary and never
 within a pass. The table is broadcast to the partitions one entry a cycle. Changed entries are sent in turn ahead
 of the round-robin refresh of the valid entries, but while both are waiting they take every other cycle, so every
-entry reaches its partition within the bound given under "Latencies", however often estimates arrive. The broadcast
-travels one pipeline stage per partition along the row.
+entry reaches its partition within the bound given under "Latencies", however often estimates arrive. When no
+other change is waiting, a changed entry is sent in the cycle after it is written into the table and reaches
+partition P at most P + 4 cycles after that write, which for an estimate is P + 7 cycles after the edge that
+takes it. The broadcast travels one pipeline stage per partition along the row.
 
 Detection
 ---------
@@ -216,7 +218,7 @@ Both together
 An enable
   starts the partition from a clean state: its sample count restarts at 0 with the first sample after its target
   has arrived, and its first beat carries samples 12 to 19. Sample 0 is the first sample that enters once the
-  partition has its target. With the target already in the table it enters 8 to 40 ``clk`` cycles after the
+  partition has its target. With the target already in the table it enters 8 to 48 ``clk`` cycles after the
   ``ENABLE`` write, and which sample of that window starts the stream is free.
 
 A disable

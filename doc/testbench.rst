@@ -344,7 +344,7 @@ the same survivors, 2, 20, 21, 26, 94 and 105 (26 of 30 and 18 of 20). The top's
 draw left 5, 90, 103 and a new one, 12, in the target unit's round-robin of changed entries
 (``first_dirty``, entry 1 taken as 3 when the round-robin wraps): the change then waits for the refresh,
 which still delivers it within the 26 cycles of the interface description. Case C of ``broadcast`` was
-added for it after that run. With it ``signoff run signoff/mlse_bank.toml --only coverage,mutants -j 4``
-in a scratch checkout of the same RTL catches 12 (29 of 30 and 18 of 20, 99.7% of lines and branches), and
-case C fails with the mutant written into the RTL by hand (``subcarrier 1: pass 2 used the alternate
-target, but only the primary was in force``).
+added for it after that run (0776d47). With it ``signoff run signoff/mlse_bank.toml --only
+coverage,mutants -j 4`` (run mut_final) catches 12, for 29 of 30 and 18 of 20 with 99.7% of lines and
+branches covered, and case C fails with the mutant written into the RTL by hand (``subcarrier 1: pass 2
+used the alternate target, but only the primary was in force``).

@@ -52,3 +52,6 @@ hold-1,2026-12-25,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,sign-o
 power-1,2026-12-25,mlse_detector/mlse_detector_950,sign-off power/slack/electrical,0.063/0.042,0.000,0.011/0.011,,,,86a2397,power recovery in the partition (repair_timing -recover_power, 25 ps kept, global routes and extracted detailed routes), case_ports for the scan enable, leaf clusters of 64 within 60 um: partition power 33.58 -> 33.42 mW (850 MHz, standard cells -1.25% against release 1.1; aim 3% not met) and 36.21 -> 35.78 mW (950 MHz, -0.77% against release 1.1); electrical passes at 850 MHz again (scan-enable slew)
 top-1,2026-12-25,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,sign-off timing/power/placement,0.167/0.110/-0.010/0.003,,0.008/0.011/-0.004/0.006,,,1354/1354/1355/1334,72fcc09,tops on the partitions of power-1 (signoff --only slack,power,placement,goals[,frozen]): power 272.51/272.65/292.06/292.12 mW under release 1.2's goals; 950 MHz base fails setup -10.0 ps (u_detector_4/rst_n) and hold -3.9 ps (est_subcarrier[2]), which the flat check reads too; flow's own timing read +9.9/+4.9 ps
 top-1,2026-12-25,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,sign-off timing/power/placement,0.162/0.105/0.005/0.017,0.000,0.011/0.011/0.007/0.007,,,1359/1377/1384/1366,d667245,setup and hold repair on sign-off's parasitics at the end of the top's detailed-route stage: all four tops pass sign-off timing; power 272.51/272.69/292.11/292.18 mW and area under release 1.2's goals; 950 MHz top hold cells 2738 (release 1.1 2513); flat check of the 950 MHz base passed
+repair-1,2026-12-25,all six,sign-off timing/placement/power,0.045/0.198/0.061/0.038/0.061/0.015,0.000,0.011/0.011/0.011/0.010/0.005/0.012,,,4651/1369/1387/4693/1371/1357,30da327,four RTL defects mended with tests that failed before (b297961; f2093b4): partition power-up reset, writes in a core reset, est_ready at reset entry, broadcast starvation; top scan hops within 180 um (165.1/148.3 um); detailed-route hold repair pads only ends below 8 ps (top area 1418/1416 -> 1369/1371 um2); partition power 33.72/36.16 mW over release 1.2's goals (trials e1 e2 e3 in the record)
+signoff-12,2026-12-25,all six,whole sign-off,0.045/0.198/0.061/0.038/0.061/0.015,0.000,0.011/0.011/0.011/0.010/0.005/0.012,,0/0/0/0/0/0,4651/1369/1387/4693/1371/1357,7d3f59e,make signoff SIGNOFF_FLAGS=--record on the layouts of 30da327: SIGNOFF FAIL at all six on release 1.2's power goals alone (33.717/274.98/275.18/36.158/295.09/295.18 mW) and at the tops on levels; every other check passed; own checks passed; hand-off refused
+mut_final,2026-12-25,mlse_bank,coverage and mutants,,,,,,,0776d47,signoff --only coverage,mutants -j 4 with case C of the broadcast test: top mutant 12 caught; 29 of 30 and 18 of 20 mutants; 99.7% of lines and branches; survivors 5 90 103
