@@ -180,6 +180,7 @@ module mlse_decision_path #(
 
   mlse_sram_128x64 u_survivor_ram_0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (ram_write[0] | ram_read[0]),
     .we_in   (ram_write[0]),
     .addr_in (ram_write[0] ? write_address : read_address),
@@ -189,6 +190,7 @@ module mlse_decision_path #(
 
   mlse_sram_128x64 u_survivor_ram_1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (ram_write[1] | ram_read[1]),
     .we_in   (ram_write[1]),
     .addr_in (ram_write[1] ? write_address : read_address),

@@ -143,6 +143,7 @@ module mlse_detector
 
   mlse_sram_128x64 u_sample_ram_0 (
     .clk     (gated_clk),
+    .scan_en (scan_en),
     .ce_in   (ram_phase ? read_enable : write_enable),
     .we_in   (!ram_phase && write_enable),
     .addr_in (ram_phase ? read_address : write_address),
@@ -152,6 +153,7 @@ module mlse_detector
 
   mlse_sram_128x64 u_sample_ram_1 (
     .clk     (gated_clk),
+    .scan_en (scan_en),
     .ce_in   (ram_phase ? write_enable : read_enable),
     .we_in   (ram_phase && write_enable),
     .addr_in (ram_phase ? write_address : read_address),
