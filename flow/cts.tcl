@@ -8,10 +8,22 @@ load_stage 5_detail_place.odb
 
 set block [ord::get_db_block]
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # SRAM clock pins
 # The tree builder would put the SRAMs on a tree of their own, clocked well
 # ahead of the registers that feed them. Their clock pins are taken off
-# before the tree is built and hung on the register tree after it.
+# before the tree is built and hung on the register tree after it. Where an
+# SRAM's clock comes from a clock gate of its own (the gate drives nothing
+# else), the gate's clock pin is taken off instead, and the gate is hung on
+# the tree in the SRAM's place.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -19,8 +31,19 @@ foreach inst [$block getInsts] {
     if {![$iterm isClocked]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    lappend macro_clocks [list $iterm [$net getName]]
-    $iterm disconnect
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set driver [driver_of $net]
+    set gate ""
+    if {$driver ne "" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]] &&
+        [llength [$net getITerms]] == 2} {
+      set gate [$driver getInst]
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_clocks [list $gate_clock [[$gate_clock getNet] getName] $pin_x $pin_y $gate $iterm]
+      $gate_clock disconnect
+    } else {
+      lappend macro_clocks [list $iterm [$net getName] $pin_x $pin_y "" $iterm]
+      $iterm disconnect
+    }
   }
 }
 puts "clock tree: [llength $macro_clocks] macro clock pins set aside"
@@ -44,15 +67,10 @@ if {[file exists $level_tree]} {
 # Macro clock pins
 # Each SRAM gets a clock buffer of its own beside the nearest leaf driver of
 # the tree it came from, fed by that driver's input. The SRAM thus sees the
-# registers' latency, and the leaf nets keep their load and slew.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+# registers' latency, and the leaf nets keep their load and slew. An SRAM's
+# own clock gate takes that buffer's place: it moves beside the leaf driver,
+# is fed from the same net and takes the cell that the level's settings give
+# (macro_clock_gate_cell), since it now drives the wire to the SRAM.
 
 proc source_net {net} {
   while {[set driver [driver_of $net]] ne ""} {
@@ -82,8 +100,7 @@ proc leaf_nets {root} {
 }
 
 foreach item $macro_clocks {
-  lassign $item iterm root
-  lassign [$iterm getAvgXY] - pin_x pin_y
+  lassign $item iterm root pin_x pin_y gate macro_pin
   set best ""
   foreach net [leaf_nets $root] {
     lassign [[driver_of $net] getAvgXY] - x y
@@ -94,10 +111,25 @@ foreach item $macro_clocks {
     }
   }
   if {$best eq ""} {
-    error "clock tree: no register leaf of $root for [[$iterm getInst] getName]"
+    error "clock tree: no register leaf of $root for [[$macro_pin getInst] getName]"
   }
   set leaf_driver [[driver_of $best] getInst]
   set inputs [lmap pin [$leaf_driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  if {$gate ne ""} {
+    set master [$gate getMaster]
+    if {[info exists macro_clock_gate_cell]} {
+      set master [[ord::get_db] findMaster $macro_clock_gate_cell]
+      if {$master eq "NULL"} {
+        error "clock tree: no cell $macro_clock_gate_cell"
+      }
+      $gate swapMaster $master
+    }
+    $gate setLocation {*}[$leaf_driver getLocation]
+    $gate setPlacementStatus PLACED
+    $iterm connect [[lindex $inputs 0] getNet]
+    puts "clock tree: [[$macro_pin getInst] getName] behind its gate [$gate getName] ([$master getName]) beside [$leaf_driver getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away"
+    continue
+  }
   set name [string map {. _} [[$iterm getInst] getName]]
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_$name]
   $buffer setLocation {*}[$leaf_driver getLocation]

@@ -87,6 +87,9 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
+# Each SRAM's own clock gate, once it stands beside a leaf driver, drives the
+# wire to its SRAM (up to about 50 um), which a leaf buffer drove before.
+set macro_clock_gate_cell ICGx4_ASAP7_75t_L
 # Leaf clusters of up to 64 registers within 60 um. Left to itself the tree
 # builder filled the 950 MHz partition's leaves to 37 to 49 registers once the
 # placement had moved (191 buffers, against 152 in release 1.1), and its clock
