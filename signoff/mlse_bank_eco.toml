@@ -86,7 +86,7 @@ reason = "scan flops are swapped in and the chains stitched after placement, so 
 # gives for the workload, SRAMs included, because its timing view carries no power. The figure is
 # written and checked by scripts/partition_power.py (make partition-power, partition-power-check).
 [power]
-macro_mw.mlse_detector = 33.72
+macro_mw.mlse_detector = 30.33
 
 [[allow]]
 what = "unread_input"
