@@ -23,7 +23,9 @@ proc driver_of {net} {
 # before the tree is built and hung on the register tree after it. Where an
 # SRAM's clock comes from a clock gate of its own (the gate drives nothing
 # else), the gate's clock pin is taken off instead, and the gate is hung on
-# the tree in the SRAM's place.
+# the tree in the SRAM's place. A level that sizes those gates
+# (macro_clock_gate_cell) has one for every SRAM, and the stage stops on an
+# SRAM without one.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -41,6 +43,9 @@ foreach inst [$block getInsts] {
       lappend macro_clocks [list $gate_clock [[$gate_clock getNet] getName] $pin_x $pin_y $gate $iterm]
       $gate_clock disconnect
     } else {
+      if {[info exists macro_clock_gate_cell]} {
+        error "clock tree: [$inst getName] has no clock gate of its own on [$net getName]"
+      }
       lappend macro_clocks [list $iterm [$net getName] $pin_x $pin_y "" $iterm]
       $iterm disconnect
     }
