@@ -20,7 +20,11 @@ if {[info exists global_route_keeps_buffers] && $global_route_keeps_buffers} {
 repair_setup -setup_margin $setup_margin {*}$setup_options
 
 # Spare setup slack back for power, where the level asks for it (settings)
-recover_power global_route
+set recovery_options {}
+if {[info exists recover_power_global_route_options]} {
+  set recovery_options $recover_power_global_route_options
+}
+recover_power global_route {*}$recovery_options
 
 # Hold repair also pads ends that already meet its margin. The buffer chains
 # of the level's unpadded_inputs are held through it wherever their paths meet

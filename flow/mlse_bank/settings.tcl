@@ -142,6 +142,20 @@ set global_route_keeps_buffers 1
 # clock-tree stage on, so they are held through that repair.
 set unpadded_inputs {eq_* est_valid est_subcarrier* est_power*}
 set antenna_diode {}
+# Power recovery (recover_power in flow/common.tcl) in the 950 MHz grade, on the global
+# routes after setup repair, with the partition's margin of 25 ps. Repair at placement sizes
+# for the estimates' -460 ps and leaves over 100 ps after the clock tree: in the layouts of
+# e415bb2 it left 175 scan flops at x4 (30 at 850 MHz), and the top's cell area at 1,399.5 um2,
+# over release 1.2's goal of 1,387.3 um2.
+if {[info exists ::env(MLSE_GRADE)] && $::env(MLSE_GRADE) == 950} {
+  set recover_power_percent 100
+  set recover_power_margin_global_route 25
+  set recover_power_retries 2
+  set recover_power_retry_step 5
+  # Cells are only sized. A trial that let it take buffers out as well (827 of them) ended
+  # 265 ps short at SS once hold and limit repair had run.
+  set recover_power_global_route_options {-skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
+}
 
 # Detailed routing
 set route_iterations 64
