@@ -61,6 +61,58 @@ if {[info exists signoff_repair_margins]} {
   global_route -start_incremental
   repair_setup -setup_margin $setup_floor
 
+  # Input chains behind hold cells
+  # Setup repair may not size the delay cells (the platform bars them), so an
+  # input of input_hold_trim whose setup stays under its aim keeps the hold
+  # cells of the clock-tree stage. The slowest of them is sized down a step at
+  # a time while hold at FF keeps hold_floor plus the given room.
+  if {[info exists input_hold_trim]} {
+    lassign $input_hold_trim patterns setup_aim hold_room
+    set block [ord::get_db_block]
+    set trimmed 0
+    foreach port [get_ports $patterns] {
+      set chain {}
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      while {$net ne "NULL"} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|HB)} $master]} break
+        if {[regexp {^HB} $master]} {
+          lappend chain $inst
+        }
+        set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+      }
+      if {![llength [find_timing_paths -from $port -path_delay max -corner SS]]} {
+        error "hold cells: no timed path from [get_full_name $port]"
+      }
+      while 1 {
+        set setup [get_property [lindex [find_timing_paths -from $port -path_delay max -corner SS] 0] slack]
+        if {$setup >= $setup_aim} break
+        set slowest ""
+        foreach inst $chain {
+          regexp {^HB(\d)} [[$inst getMaster] getName] - step
+          if {$step > 1 && ($slowest eq "" || $step > $slowest_step)} {
+            set slowest $inst
+            set slowest_step $step
+          }
+        }
+        if {$slowest eq ""} break
+        set old [[$slowest getMaster] getName]
+        set new [regsub {^HB\d} $old "HB[expr {$slowest_step - 1}]"]
+        replace_cell [$slowest getName] $new
+        set hold [get_property [lindex [find_timing_paths -from $port -path_delay min -corner FF] 0] slack]
+        if {$hold < $hold_floor + $hold_room} {
+          replace_cell [$slowest getName] $old
+          break
+        }
+        incr trimmed
+      }
+    }
+    puts "hold cells: $trimmed sized down on the chains of $patterns"
+  }
+
   # The router's hold repair also pads ends that meet its margin: on one top
   # it put 794 delay cells on 400 sample inputs to mend 7 ends. Here only the
   # ends below the margin get a delay cell each, in rounds.

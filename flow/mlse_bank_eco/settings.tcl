@@ -49,6 +49,12 @@ set eco_tight_inputs {}
 set eco_tight_margin 15
 if {[info exists ::env(MLSE_GRADE)] && $::env(MLSE_GRADE) == 950} {
   set eco_tight_inputs {eq_count_* eq_data_*}
+  # The estimate inputs keep up to 0.35 ns of hold cells from the base's clock-tree stage, and
+  # the repair may not size them. On the layouts of 57977f8 sign-off read their setup at SS
+  # from -6.9 to +19.2 ps, with 49 to 61 ps of hold at FF, and the router read est_power[8]
+  # 7.4 ps better. After routing, a hold cell on such a chain is sized down a step while
+  # the router's setup is under 20 ps and its hold at FF keeps 12 ps above the hold floor.
+  set input_hold_trim [list $eco_inputs 20 12]
 }
 
 # Estimates
