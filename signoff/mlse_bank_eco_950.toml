@@ -55,10 +55,12 @@ reason = "the decision pins move to the east edge, with their port buffers, and 
 # to 2,000, so that the three figures together cannot pass the bound, and their sum is bounded too.
 # The grade's ECO also repairs the sample inputs within 15 ps of the clock, whose chains it resizes
 # (961 resized, 443 added and 320 moved in its first passing layout), so the split differs from
-# release 1.0's 800 / 600 / 600.
+# release 1.0's 800 / 600 / 600. On the partition with SRAM clock gates (e415bb2) the ECO's last
+# hold repair pads about 250 sample and estimate inputs, and resizes few cells (650 added, 278
+# moved, 164 resized at 511e5a4, run record area-1), so 100 of the resized share go to the added.
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 700
 
 [[goal]]
 figure = "cells_moved"
@@ -66,7 +68,7 @@ max = 400
 
 [[goal]]
 figure = "cells_resized"
-max = 1000
+max = 900
 
 [[goal]]
 figure = "eco_cells"
