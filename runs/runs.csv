@@ -55,3 +55,6 @@ top-1,2026-12-25,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,sign-of
 repair-1,2026-12-25,all six,sign-off timing/placement/power,0.045/0.198/0.061/0.038/0.061/0.015,0.000,0.011/0.011/0.011/0.010/0.005/0.012,,,4651/1369/1387/4693/1371/1357,30da327,four RTL defects mended with tests that failed before (b297961; f2093b4): partition power-up reset, writes in a core reset, est_ready at reset entry, broadcast starvation; top scan hops within 180 um (165.1/148.3 um); detailed-route hold repair pads only ends below 8 ps (top area 1418/1416 -> 1369/1371 um2); partition power 33.72/36.16 mW over release 1.2's goals (trials e1 e2 e3 in the record)
 signoff-12,2026-12-25,all six,whole sign-off,0.045/0.198/0.061/0.038/0.061/0.015,0.000,0.011/0.011/0.011/0.010/0.005/0.012,,0/0/0/0/0/0,4651/1369/1387/4693/1371/1357,7d3f59e,make signoff SIGNOFF_FLAGS=--record on the layouts of 30da327: SIGNOFF FAIL at all six on release 1.2's power goals alone (33.717/274.98/275.18/36.158/295.09/295.18 mW) and at the tops on levels; every other check passed; own checks passed; hand-off refused
 mut_final,2026-12-25,mlse_bank,coverage and mutants,,,,,,,0776d47,signoff --only coverage,mutants -j 4 with case C of the broadcast test: top mutant 12 caught; 29 of 30 and 18 of 20 mutants; 99.7% of lines and branches; survivors 5 90 103
+power-2,2026-12-25,mlse_detector/mlse_detector_950,sign-off placement/slack/electrical/power/clocks,0.046/0.068,0.000,0.012/0.009,,,4704/4728,e415bb2,each SRAM's clock behind its own gate opened by the chip enable (ba02c16) and hung on the register tree in place of its clock buffer (e415bb2): partition power 33.72 -> 30.33 mW (850 MHz) and 36.16 -> 32.34 mW (950 MHz); hold cells 525 -> 640 and 481 -> 603; ICGx8DC trial at 850 MHz 30.29 mW with 564 hold cells (not taken)
+area-1,2026-12-26,mlse_bank_950/mlse_bank_eco_950,whole sign-off,0.009/0.003,0.000,0.012/0.012,,,1380/1385,4c38252,950 MHz top over its area goal (1399.5 um2) after the partition changed: power recovery on the global routes with cells sized only (57977f8; a trial that also removed buffers ended -264.7 ps); ECO estimate inputs -6.9 ps at SS mended by sizing down hold cells on their chains (511e5a4); ECO split 700/400/900 of its 2000 cells (4c38252)
+signoff-13,2026-12-26,all six,whole sign-off,0.046/0.108/0.034/0.068/0.009/0.003,0.000,0.012/0.011/0.011/0.009/0.012/0.012,,0/0/0/0/0/0,4704/1374/1359/4728/1380/1385,c8051dc/511e5a4/4c38252,SIGNOFF PASS at all six (850 MHz and the 950 MHz partition by make signoff at c8051dc; the 950 MHz tops of area-1 at 511e5a4 and 4c38252); own checks passed at both grades; four hand-offs built
