@@ -184,3 +184,47 @@ The third review read the signed-off layout, its sign-off configuration and the 
        added to reach an estimate.
      - ``make cell-count`` (``scripts/count_cells.py``) in signoff-6: partition 32,471, top 11,844, bank
        271,612 placed standard cells and 32 SRAMs; README, size table
+
+Review of the SRAM clock gates
+------------------------------
+
+Each SRAM's clock gained a gate of its own, opened by the chip enable, to bring the partition's power back
+under release 1.2's goal. The review read the plan's clock section, the RTL and clock-tree changes and both
+grades' layouts of e415bb2. It worked the gate through every mode by hand and simulated the wrapper against a
+bare macro for 20,000 cycles of random enables, reads, writes and ``scan_en`` pulses, in four states and from
+random two-state starts, with no mismatch. The enable keeps at least 424 ps of setup at SS and 88 ps of hold at
+FF. It showed three faults, none of which fails a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The ``ICGx4`` that replaces each SRAM's clock buffer is slower into 35 fF (67 ps against 35 ps by
+       Liberty), so the SRAMs clock 39.3 to 63.7 ps after the registers' mean at SS at 850 MHz (17.5 to
+       28.2 ps before) and hold repair adds about 120 delay cells a partition. The plan said the SRAM keeps
+       the registers' latency.
+     - minor
+     - None in this layout: the plan and the flow's notes give the measured lag. A larger gate
+       (``ICGx8DC``, about 40 ps) took 76 of the delay cells away in a trial layout at 850 MHz and is
+       not taken yet (run record power-2).
+     - sign-off slack (hold at SS, TT and FF) in run signoff-13
+   * - G2
+     - The SRAM's clock slew at TT rose to 67.2 ps (850 MHz) and 68.9 ps (950 MHz), over the 60 ps that
+       sign-off holds register clock pins to. Sign-off does not apply that bar to macros, and the SRAM's view
+       allows 227 ps.
+     - minor
+     - None in this layout, as for G1.
+     - sign-off electrical (the SRAM's own limit) in run signoff-13
+   * - G3
+     - If an SRAM's clock were not driven by a gate of its own (a buffer between them, say), the clock-tree
+       stage would hang the SRAM on a copied leaf buffer and leave its gate's output unused, without a
+       message.
+     - minor
+     - The stage stops when a level that sizes SRAM gates (``macro_clock_gate_cell``) has an SRAM without one.
+     - clock-tree stage, seen to stop on the netlist before the gates (run record power-2)

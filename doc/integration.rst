@@ -15,16 +15,17 @@ whose differences are in section "The 950 MHz speed grade".
 ============ ======================= ============================== ===========================================
 Revision     Top layout              Constraints                    Sign-off
 ============ ======================= ============================== ===========================================
-base         ``build/mlse_bank``     ``mlse_bank_{func,shift}``     signoff-12 (7d3f59e), SIGNOFF FAIL on power
-eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` signoff-12 (7d3f59e), SIGNOFF FAIL on power
+base         ``build/mlse_bank``     ``mlse_bank_{func,shift}``     signoff-13 (511e5a4), SIGNOFF PASS
+eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` signoff-13 (511e5a4), SIGNOFF PASS
 ============ ======================= ============================== ===========================================
 
-The partition is the same in both. The figures below are those of run signoff-12
-(``runs/signoff-12_repairs.rst``), on the layouts of commit 7d3f59e, which repair four RTL defects of release
-1.1 (run record repair-1). That run failed only release 1.2's power goals, and at the tops the level check
-that follows from the partition's verdict, so no configuration is signed off and ``make handoff`` refuses
-these layouts. The last signed-off state is release 1.1 (b5f10bb, run signoff-10), whose figures are in
-``doc/releases.rst``. Constraint names are those of ``constraints/*.sdc``.
+The partition is the same in both. The figures below are those of run signoff-13, on the layouts of commit
+511e5a4. They carry the repair of four RTL defects of release 1.1 (run record repair-1), and each SRAM's
+clock now passes a clock gate of its own, opened by the SRAM's chip enable, which brought the partition's
+power under release 1.2's goal (run record power-2). At 850 MHz that run passed the partition and both
+revisions of the top, and ``make handoff`` built both revisions' folders from these layouts. Release 1.1
+(b5f10bb, run signoff-10) is the last release, and its figures are in ``doc/releases.rst``. Constraint names
+are those of ``constraints/*.sdc``.
 
 Pins
 ----
@@ -123,15 +124,15 @@ partition's clock pin on its south edge. ``hclk`` has an ordinary tree inside th
 
 The port budgets count from the mean clock arrival at the bank's own registers, not from the pin. The chip's
 tree must therefore treat each clock pin as a sink with that insertion delay, so that the registers on both
-sides of a port see the clock together. The top's timing views carry it as a clock tree path. Signoff-12
-measured these mean arrivals at the base revision (the ECO revision's ``clk`` arrivals are 0.666, 0.532 and
-0.453 ns, its ``hclk`` arrivals the same):
+sides of a port see the clock together. The top's timing views carry it as a clock tree path. Signoff-13
+measured these mean arrivals at the base revision (the ECO revision's ``clk`` arrivals are 0.700, 0.560 and
+0.478 ns, its ``hclk`` arrivals the same):
 
 ======== ========= ========= =========
 Clock    SS        TT        FF
 ======== ========= ========= =========
-``clk``  0.664 ns  0.530 ns  0.452 ns
-``hclk`` 0.108 ns  0.081 ns  0.066 ns
+``clk``  0.695 ns  0.556 ns  0.474 ns
+``hclk`` 0.126 ns  0.096 ns  0.080 ns
 ======== ========= ========= =========
 
 Resets
@@ -177,14 +178,14 @@ every M7 strap, so the chip grid's own drop from the bumps to M7 comes on top of
 ================================ ========================== =========================================
 Figure                           Value                      Run
 ================================ ========================== =========================================
-bank power, workload at TT       274.98 mW (ECO 275.18 mW)  signoff-12
-of which partitions              8 x 33.72 mW               signoff-12 (the configuration's figure)
-partition power, its own run     33.72 mW                   signoff-12
-static drop, top                 0.60% (VDD), 0.60% (VSS)   signoff-12, both revisions
-static drop, partition           0.61% (VDD), 0.59% (VSS)   signoff-12
+bank power, workload at TT       247.91 mW (ECO 248.00 mW)  signoff-13
+of which partitions              8 x 30.33 mW               signoff-13 (the configuration's figure)
+partition power, its own run     30.33 mW                   signoff-13
+static drop, top                 0.54% (VDD), 0.54% (VSS)   signoff-13, both revisions
+static drop, partition           0.54% (VDD), 0.52% (VSS)   signoff-13
 ================================ ========================== =========================================
 
-At 275 mW the bank draws about 390 mA. The power is an estimate. The SRAM has a typical view only, and each
+At 248 mW the bank draws about 355 mA. The power is an estimate. The SRAM has a typical view only, and each
 SRAM is counted at its view's figure plus 3 mW. Activity comes from a zero-delay simulation of the workload,
 so glitch power is left out. The top counts each partition at the figure of the partition's own run, set in
 its sign-off configuration because the partition's timing view carries no power.
@@ -246,23 +247,23 @@ widens the sample, estimate and decision budgets to 50%, with buffers as the onl
 provisions"). No flop is added, the partitions keep their GDS, LEF, views and netlist, and the top's clock tree
 is frozen. The AHB-Lite and scan budgets stay as in the base.
 
-Sign-off figures of the two revisions, both from signoff-12 (7d3f59e):
+Sign-off figures of the two revisions, both from signoff-13 (511e5a4):
 
 ====================================== ======================== ========================
 Figure                                 base                     eco
 ====================================== ======================== ========================
-setup slack, func, SS                  +0.198 ns                +0.061 ns
-worst setup path                       into ``u_detector_7``    ``est_power[11]`` in
+setup slack, func, SS                  +0.108 ns                +0.034 ns
+worst setup path                       into ``u_detector_5``    ``est_power[9]`` in
                                        (``rst_n``)
-decision outputs, setup at SS          +0.202 ns (40%)          +0.193 ns (50%)
-hold slack, SS / FF                    +0.036 / +0.011 ns       +0.034 / +0.011 ns
-static drop, VDD / VSS                 0.60% / 0.60%            0.60% / 0.60%
-power, workload at TT                  274.98 mW                275.18 mW
-placed standard cells of the top       10,306                   10,441
-instances added / moved / resized      --                       651 / 284 / 285 (1,220 of 2,000)
-instances removed                      --                       516 (repeaters of the old paths)
+decision outputs, setup at SS          +0.167 ns (40%)          +0.066 ns (50%)
+hold slack, SS / FF                    +0.045 / +0.011 ns       +0.045 / +0.011 ns
+static drop, VDD / VSS                 0.54% / 0.54%            0.54% / 0.54%
+power, workload at TT                  247.91 mW                248.00 mW
+placed standard cells of the top       10,558                   10,418
+instances added / moved / resized      --                       444 / 283 / 288 (1,015 of 2,000)
+instances removed                      --                       584 (repeaters of the old paths)
 clock tree, logic, outline, ports      --                       0 changes each (frozen check)
-flat timing, setup / hold              +44.9 / +11.2 ps         +44.9 / +11.2 ps
+flat timing, setup / hold              +46.2 / +11.1 ps         +34.4 / +11.1 ps
 ====================================== ======================== ========================
 
 The ECO's run record (``runs/eco-1_east_decisions.rst``) gives each partition's decision slack before and after
@@ -274,8 +275,12 @@ The 950 MHz speed grade
 The faster grade is the same bank with the core clock at 950 MHz: the same pins, outline, floorplan, supplies,
 resets, scan and revisions, from the same RTL. What changes for chip integration is the core clock, the budgets
 that follow it in ps, the clock arrivals and the power. Release 1.1 (b5f10bb, run signoff-10) signed both grades
-off. The figures below are those of signoff-12 (7d3f59e), which, as at 850 MHz, failed release 1.2's power goals
-and the tops' level check alone.
+off. The figures below are those of signoff-13 (511e5a4). At this grade the top gives spare setup slack back
+on its global routes, with cells sized only, so that its cell area meets release 1.2's goal, and the ECO stage
+sizes down a few hold cells on the estimate inputs to recover their setup slack (run record area-1).
+Signoff-13 passed the grade's partition and both revisions of the top, the ECO revision with 1,092 cells
+added, moved and resized (650 / 278 / 164) against the plan's 2,000, and ``make GRADE=950 handoff`` built both
+revisions' folders. The ECO's own configuration splits that bound as 700 added, 400 moved and 900 resized.
 
 =========== ========= =================== ================= ==============================================
 Clock       Port      ``func``            ``shift``         Change from the 850 MHz grade
@@ -304,30 +309,30 @@ every port in ``shift``             own   40% of 10 ns (4,000 ps)          as ba
 
 The grade's partition clocks its own registers as the 850 MHz one does; its timing views carry that insertion.
 Mean ``clk`` arrivals at the bank's registers: sign-off's figure at SS, and the layout flow's clock reports on
-its own extraction at the three corners (``build/grade_950/LEVEL/clock_final_CORNER.txt``), which read about
-25 ps earlier at SS than sign-off:
+its own extraction at the three corners (``build/grade_950/LEVEL/clock_final_CORNER.txt``), which read ``clk``
+about 16 ps earlier at SS than sign-off:
 
 ======================== ============ ========= ========= =========
 Revision                 sign-off SS  flow SS   flow TT   flow FF
 ======================== ============ ========= ========= =========
-base, ``clk``            0.661 ns     0.637 ns  0.510 ns  0.437 ns
-eco, ``clk``             0.666 ns     0.639 ns  0.512 ns  0.438 ns
-both, ``hclk``           0.142 ns     0.138 ns  0.105 ns  0.087 ns
+base, ``clk``            0.658 ns     0.641 ns  0.511 ns  0.435 ns
+eco, ``clk``             0.657 ns     0.642 ns  0.512 ns  0.436 ns
+both, ``hclk``           0.111 ns     0.110 ns  0.082 ns  0.067 ns
 ======================== ============ ========= ========= =========
 
-Power and drop of the grade, from signoff-12 (workload at TT, SRAMs on their typical view plus 3 mW each):
+Power and drop of the grade, from signoff-13 (workload at TT, SRAMs on their typical view plus 3 mW each):
 
 ================================ ========================== =========================================
 Figure                           Value                      Run
 ================================ ========================== =========================================
-bank power                       295.09 mW (ECO 295.18 mW)  signoff-12
-of which partitions              8 x 36.16 mW               signoff-12 (the configuration's figure)
-partition power, its own run     36.16 mW                   signoff-12
-static drop, top                 0.64% (VDD), 0.64% (VSS)   signoff-12, both revisions
-static drop, partition           0.64% (VDD), 0.62% (VSS)   signoff-12
+bank power                       264.51 mW (ECO 264.65 mW)  signoff-13
+of which partitions              8 x 32.34 mW               signoff-13 (the configuration's figure)
+partition power, its own run     32.34 mW                   signoff-13
+static drop, top                 0.58% (VDD), 0.57% (VSS)   signoff-13, both revisions
+static drop, partition           0.55% (VDD), 0.54% (VSS)   signoff-13
 ================================ ========================== =========================================
 
-At 295 mW the bank draws about 420 mA at 0.7 V. The chip grid's own drop to M7 comes on top, as at 850 MHz.
+At 265 mW the bank draws about 380 mA at 0.7 V. The chip grid's own drop to M7 comes on top, as at 850 MHz.
 
 Which views belong to which grade: each grade's views are built from its own layouts and runs, and the two must
 not be mixed, because the partition's timing views and the top's SDC differ in the clock and every budget.
@@ -388,7 +393,8 @@ What is not covered
 -------------------
 
 * The rule deck samples windows of each die: 273 of the top's 1,365 windows at each revision and 36 of the
-  partition's 120, in signoff-6, signoff-9 and signoff-12. Windows outside that draw are unchecked.
+  partition's 120, in signoff-6, signoff-9, signoff-12 and signoff-13. Windows outside that draw are
+  unchecked.
 * The SRAM (``fakeram7_128x64``) has no layout. Its cells are empty in both GDS files and were judged by their
   LEF pins, so the chip must merge a real SRAM layout before tape-out.
 * Power, drop and every path into an SRAM rest on the SRAM's typical view.

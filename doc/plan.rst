@@ -211,8 +211,9 @@ SRAM's chip enable high. An SRAM with its chip enable low neither reads nor writ
 the gate changes nothing that the SRAM does, and an idle SRAM takes no clock edge. The SRAM's view charges its
 clock pin at every edge, enabled or not, and in the workload run the survivor RAMs are enabled in 70% of the
 cycles and the sample RAMs in 51% (sign-off's activity in run signoff-12). These gates join the register tree
-after the tree is built, each beside the leaf driver nearest to its SRAM and fed from that driver's input, so
-the SRAM keeps about the registers' latency. Clock gates are ICG cells behind
+after the tree is built, each beside the leaf driver nearest to its SRAM and fed from that driver's input. The
+SRAM is then clocked 35 to 65 ps after the registers' mean at SS, and hold repair pads the SRAM inputs for
+that. Clock gates are ICG cells behind
 ``mlse_clock_gate`` with their test enable on ``scan_en``. Each engine, the traceback and each reorder bank has a
 gate, and the partition has a root gate that closes after a disable has held the partition in reset for 8 cycles.
 The gate's reset stage has no reset, so the top also sends its core reset down the reset pipeline to each partition

@@ -348,3 +348,14 @@ added for it after that run (0776d47). With it ``signoff run signoff/mlse_bank.t
 coverage,mutants -j 4`` (run mut_final) catches 12, for 29 of 30 and 18 of 20 with 99.7% of lines and
 branches covered, and case C fails with the mutant written into the RTL by hand (``subcarrier 1: pass 2
 used the alternate target, but only the primary was in force``).
+
+The run signoff-13 (511e5a4) drew the mutants of both grades again, on the RTL in which each SRAM's clock
+passes a clock gate of its own. The partition's draw at each grade left the same survivors, 2, 20, 21, 26, 94
+and 105 (26 of 30 and 18 of 20), and held one new mutant, 10, which holds the chip enable of
+``u_survivor_ram_0`` at 1 where it enters the macro (``ce_in``), behind the new gate. Sign-off set it aside by
+rule, without proof, and drew another in its place, because it changes only a RAM's pins while the RAM is
+idle. The gate still follows the true enable, so outside scan shift the macro takes no clock edge in the
+cycles where the mutant differs. At all four tops, both revisions at both grades, the ``target_change`` and
+``broadcast`` run caught 12, and the draw left 5, 90 and 103 (29 of 30 and 18 of 20). Lines and branches
+were covered at 99.5% in the partition and 99.7% at the top, and every bench run gave 4.8 decisions a cycle
+and a latency of 246 cycles.
