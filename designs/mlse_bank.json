@@ -69,10 +69,10 @@
       "+test=workload",
       "+test=capacity",
       "+test=power_up+registers",
-      "+test=reset_core+reset_entry",
+      "+test=reset_core+reset_entry+reset_target_edge",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=reset_sweep+reset_write",
+      "+test=reset_sweep+reset_write+reset_targets",
       "+test=disable",
       "+test=target_change+broadcast",
       "+test=memory2",

@@ -156,16 +156,22 @@ as ``est_ready`` does. ``STATUS.overflow[P]`` is set when subcarrier P had to dr
 was full, which can only happen outside the input contract. A write of ``TARGET_P`` sets the core's table entry for
 P and makes it valid. A read of ``TARGET_P`` returns the core's table entry for P as last reported through the
 status crossing, which refreshes about every 20 core cycles. After either reset, ``STATUS.active``,
-``STATUS.ready`` and the ``TARGET_P`` reads return 0 until the first status transfer has arrived.
+``STATUS.ready`` and the ``TARGET_P`` reads return 0 until the first status transfer after the reload has
+arrived.
 ``STATUS.overflow`` is cleared only by a fabric reset or a write of 1, so it keeps its value through a core reset.
 An overflow that arrives in the same cycle as a write of 1 to clear its bit wins, so the bit stays set.
 
 Writes reach the core through a handshake. A word write to ``ENABLE``, ``THRESHOLD_k``, ``BIN_TARGET_j`` or
-``TARGET_P`` waits while the previous such write, or the reload after a reset, is still crossing, at most 16
-``hclk`` cycles. While the core is in reset nothing crosses, and such a write ends without wait states. The register
-reads its new value at once, and the reload after the reset carries it to the core. One ``TARGET_P`` write is held
-for the reload and sets its table entry with it. A second ``TARGET_P`` write in the same core reset waits until the
-reload has carried the first. Any other write ends without wait states. Reads never wait, except while the register
+``TARGET_P`` waits while the previous such write, or the reload after a reset, is still crossing, at most 8
+``hclk`` cycles for each transfer (16 for the usual reload of two). While the core is in reset nothing crosses,
+and such a write ends without wait states, or after at most 2 if its data phase ends in the first two ``hclk``
+cycles after ``rst_n`` falls. The register reads its new value at once, and the reload after the reset carries it
+to the core. This holds for ``TARGET_P`` too: the reload carries the last value written to each entry while the
+core was in reset, one entry a transfer, and every such entry is in the table when ``est_ready`` rises, so an
+estimate taken after that wins over it. The reload takes two transfers when at most two entries were written,
+and one more for each entry beyond two. A ``TARGET_P`` write whose data phase ended before ``rst_n`` fell and that
+is still crossing then either reaches the table before the reset empties it or is carried by the reload, and
+which of the two is free. Any other write ends without wait states. Reads never wait, except while the register
 file leaves reset.
 
 Latencies
@@ -181,7 +187,7 @@ Event                                                  At most
 estimate or ``TARGET_P`` write to the table entry      16
 table entry to its partition                           26
 age of a ``STATUS`` or ``TARGET_P`` read               48
-end of the later reset to ``est_ready`` high           64
+end of the later reset to ``est_ready`` high           32 a reload transfer, 64 for two
 ====================================================== =======
 
 AHB-Lite behaviour
@@ -201,9 +207,9 @@ A core reset alone
   partition is reset, whatever state it powered up in. No beat leaves later than 16 ``clk`` cycles after ``rst_n``
   falls. The register file keeps its values and takes writes as described under "Register map". When the reset ends,
   the fabric side sends ``ENABLE``, the thresholds and the bin targets to the core again, first with all enables off
-  and then with the enables ("enables last"), and ``est_ready`` rises when that reload is done. ``TARGET_P`` is not
-  resent, so an entry stays empty until an estimate or a ``TARGET_P`` write sets it. The subcarriers then start again
-  as their targets arrive.
+  and then with the enables ("enables last"), and ``est_ready`` rises when that reload is done. The reload also
+  carries the ``TARGET_P`` entries written during the reset (see "Register map"). Other entries stay empty until an
+  estimate or a ``TARGET_P`` write sets them. The subcarriers then start again as their targets arrive.
 
 A fabric reset alone
   returns the registers to their reset values, drops ``est_ready`` and disables every subcarrier, so that no beat

@@ -72,57 +72,76 @@ Runs
 Sign-off allows twelve runs, so a run can chain tests (``+test=power_up+registers``). Before each later test
 both resets fall and the start-up runs again as from power-up, and each test has its own watchdog.
 
-=============== ===================================================== ==================================================
-Run             Drives                                                Checks
-=============== ===================================================== ==================================================
-workload        all eight subcarriers at the mean rate, targets by    every decision, counts, latency (figure
-                estimate (odd) and TARGET write (even)                ``latency_cycles``), STATUS after the traffic
-capacity        input saturated on all subcarriers until the rings    decision rate (figure ``decisions_per_cycle``),
-                overflow, streams wrapping                            decisions before the overflow, overflow flags
-                                                                      where they must and may be set, their
-                                                                      write-one-to-clear
-registers       every register, reserved bits, narrow writes,         reset values, access rules, wait states,
-                unmapped addresses, pipelined transfers, unsorted     TARGET reads through the status crossing,
-                thresholds, an estimate against a TARGET write at     binning at and next to every threshold, the later
-                20 offsets                                            of estimate and write stays
-reset_core      core reset in mid-traffic with an estimate held       est_ready low in reset, the estimate taken once
-                across reset entry, samples for partitions without    against the reloaded thresholds, registers kept,
-                a target                                              table emptied, samples without a target dropped
-reset_fabric    fabric reset in mid-traffic twice, the first access   registers to their defaults, table kept, a TARGET
-                after it a read and then a write of ENABLE; a TARGET  write still crossing lost, the first access after
-                write half an ``hclk`` cycle before the first reset   reset served, enables written then come back
-reset_both      both resets with an estimate held and ENABLE written  as a core reset then a fabric reset; samples that
-                in the first cycle; subcarrier 7 disabled in          reach a partition in its first cycle out of reset
-                mid-burst and enabled into a running stream           are kept
-reset_sweep     each reset kind at each of 24 core cycles of a        registers, STATUS and binning after each reset
-                configuration transfer
-disable         subcarriers disabled after given beats, new targets   no beat after the disable, no beat repeated,
-                while disabled, both row ends disabled at once        alternate target in effect after the enable
-target_change   input saturated, passes back to back, three target    each pass on one target that was in force (mode
-                changes a subcarrier at different points of a pass    changes), both targets used
-memory2         memory 2 on every subcarrier, then each stream on     every decision
-                every partition
-stress          noisy and mismatched channels on every partition in   every decision, silence after a stream cut short
-                turn, mixed patterns, streams cut inside a pass, all  inside a pass, last beats exactly P cycles apart
-                subcarriers cut by one ENABLE write in a burst
-test_mode       each reset kind with ``test_mode`` high               the same reset behaviour as in mission mode
-power_up        both resets at their minimum from power-up, TARGET_0  no beat and no overflow bit before the stream's
-                and ENABLE written with no sample sent, then all      first real beat, STATUS exact, then every decision
-                eight, then real streams (run ``power_up+registers``)
-reset_entry     ``rst_n`` falling 0.383 ns and then 1/12 to 11/12 of  ``est_ready`` low 1 ps after the fall, the
-                a period before an edge, with an estimate held valid  estimate not taken in the reset and in the table
-                from that edge (run ``reset_core+reset_entry``)       after the reload with [31] set
-reset_write     an 800-cycle core reset with writes of THRESHOLD_0,   no wait state in the reset, each value read back
-                BIN_TARGET_1 and ENABLE 60 cycles in, and a 400-cycle at once and in use after the reload, reload
-                one with a TARGET_5 write (run                        waits of 16 ``hclk`` at most, ``est_ready``
-                ``reset_sweep+reset_write``)                          within 64 cycles of the reset's end
-broadcast       an estimate at every edge for seven subcarriers, each the eighth starts with its kept target within
-                changing its entry; the eighth enabled with a kept    48 + 48 cycles (STATUS), and a pass that starts
-                target (case A) or written twelve times while it runs 16 + 24 cycles after a write uses it; a
-                (case B); with no other traffic, eight estimates for  pass whose last sample arrives 9 cycles after
-                subcarrier 1, each just after one for subcarrier 4    the estimate uses it (case C)
-                (case C) (run ``target_change+broadcast``)
-=============== ===================================================== ==================================================
+================= ===================================================== ==================================================
+Run               Drives                                                Checks
+================= ===================================================== ==================================================
+workload          all eight subcarriers at the mean rate, targets by    every decision, counts, latency (figure
+                  estimate (odd) and TARGET write (even)                ``latency_cycles``), STATUS after the traffic
+capacity          input saturated on all subcarriers until the rings    decision rate (figure ``decisions_per_cycle``),
+                  overflow, streams wrapping                            decisions before the overflow, overflow flags
+                                                                        where they must and may be set, their
+                                                                        write-one-to-clear
+registers         every register, reserved bits, narrow writes,         reset values, access rules, wait states,
+                  unmapped addresses, pipelined transfers, unsorted     TARGET reads through the status crossing,
+                  thresholds, an estimate against a TARGET write at     binning at and next to every threshold, the later
+                  20 offsets                                            of estimate and write stays
+reset_core        core reset in mid-traffic with an estimate held       est_ready low in reset, the estimate taken once
+                  across reset entry, samples for partitions without    against the reloaded thresholds, registers kept,
+                  a target                                              table emptied, samples without a target dropped
+reset_fabric      fabric reset in mid-traffic twice, the first access   registers to their defaults, table kept, a TARGET
+                  after it a read and then a write of ENABLE; a TARGET  write still crossing lost, the first access after
+                  write half an ``hclk`` cycle before the first reset   reset served, enables written then come back
+reset_both        both resets with an estimate held and ENABLE written  as a core reset then a fabric reset; samples that
+                  in the first cycle; subcarrier 7 disabled in          reach a partition in its first cycle out of reset
+                  mid-burst and enabled into a running stream           are kept
+reset_sweep       each reset kind at each of 24 core cycles of a        registers, STATUS and binning after each reset
+                  configuration transfer
+disable           subcarriers disabled after given beats, new targets   no beat after the disable, no beat repeated,
+                  while disabled, both row ends disabled at once        alternate target in effect after the enable
+target_change     input saturated, passes back to back, three target    each pass on one target that was in force (mode
+                  changes a subcarrier at different points of a pass    changes), both targets used
+memory2           memory 2 on every subcarrier, then each stream on     every decision
+                  every partition
+stress            noisy and mismatched channels on every partition in   every decision, silence after a stream cut short
+                  turn, mixed patterns, streams cut inside a pass, all  inside a pass, last beats exactly P cycles apart
+                  subcarriers cut by one ENABLE write in a burst
+test_mode         each reset kind with ``test_mode`` high               the same reset behaviour as in mission mode
+power_up          both resets at their minimum from power-up, TARGET_0  no beat and no overflow bit before the stream's
+                  and ENABLE written with no sample sent, then all      first real beat, STATUS exact, then every decision
+                  eight, then real streams (run ``power_up+registers``)
+reset_entry       ``rst_n`` falling 0.383 ns and then 1/12 to 11/12 of  ``est_ready`` low 1 ps after the fall, the
+                  a period before an edge, with an estimate held valid  estimate not taken in the reset and in the table
+                  from that edge (run                                   after the reload with [31] set
+                  ``reset_core+reset_entry+reset_target_edge``)
+reset_target_edge 40-cycle core resets with ``rst_n`` falling 0.04 to   the address phase at the intended edge, at most 2
+                  3.94 ns after an ``hclk`` edge, at 7 points 0.65 ns   wait states (the largest printed), the entry valid
+                  apart, each with one TARGET write whose address phase with its value after the reload and 74 cycles
+                  is taken at the 1st, 2nd or 3rd ``hclk`` edge after   later, no other entry valid
+                  the fall (run
+                  ``reset_core+reset_entry+reset_target_edge``)
+reset_write       an 800-cycle core reset with writes of THRESHOLD_0,   no wait state in the reset, each value read back
+                  BIN_TARGET_1 and ENABLE 60 cycles in, and a 400-cycle at once and in use after the reload, reload waits
+                  one with a TARGET_5 write (run                        of 16 ``hclk`` at most, ``est_ready`` within 64
+                  ``reset_sweep+reset_write+reset_targets``)            cycles of the reset's end
+reset_targets     core resets of 530 and 820 cycles in mid-traffic,     no wait state in the reset, each entry written in
+                  each with a TARGET write 60 cycles in and a second 5  the reset valid with its last value after the
+                  or 40 cycles after it, a 670-cycle one with writes of reload and the others 0, ``est_ready`` within 32
+                  all eight entries, TARGET_4 twice, and writes of      cycles a reload transfer of the reset's end (one
+                  THRESHOLD_6 from its end until ``est_ready`` rises,   transfer an entry, and two for up to two entries),
+                  then a 450-cycle one with writes of TARGET_5, 2, 7    waits in the reload of 8 ``hclk`` cycles a
+                  and 3, the three odd ones with other streams'         transfer at most (the longest printed), the
+                  targets, and estimates for 3, 7 and 5 held from       estimates taken at the first three edges with
+                  inside the reset (run                                 ``est_ready`` high and their bin targets read back
+                  ``reset_sweep+reset_write+reset_targets``)            after the status refresh and again 176 cycles
+                                                                        later, then every decision on the targets that the
+                                                                        table ends with
+broadcast         an estimate at every edge for seven subcarriers, each the eighth starts with its kept target within
+                  changing its entry; the eighth enabled with a kept    48 + 48 cycles (STATUS), and a pass that starts
+                  target (case A) or written twelve times while it runs 16 + 24 cycles after a write uses it; a
+                  (case B); with no other traffic, eight estimates for  pass whose last sample arrives 9 cycles after
+                  subcarrier 1, each just after one for subcarrier 4    the estimate uses it (case C)
+                  (case C) (run ``target_change+broadcast``)
+================= ===================================================== ==================================================
 
 The power-up case that the ``power_up`` test is there for shows only from a two-state start in which a
 partition's reset stage holds its gate closed. ``make reset-check-two-state`` runs the test in the four-state

@@ -129,21 +129,15 @@ module mlse_bank
   logic                             host_target_write;
   logic [2:0]                       host_target_subcarrier;
   logic [TARGET_BITS-1:0]           host_target_value;
+  logic                             status_take;
   logic                             status_strobe;
-  logic [STATUS_BITS-1:0]           status_captured;
+  logic [STATUS_BITS-TABLE_BITS-1:0] status_captured;
   logic [PARTITIONS-1:0]            status_overflow;
   logic [PARTITIONS-1:0]            status_active;
   logic                             status_ready;
   logic [TABLE_BITS-1:0]            status_table;
-  logic [PARTITIONS-1:0]            status_table_valid;
-  logic [PARTITIONS*TARGET_BITS-1:0] status_table_target;
 
-  assign {status_table, status_ready, status_active, status_overflow} = status_captured;
-
-  for (genvar p = 0; p < PARTITIONS; p++) begin : unpack_table
-    assign status_table_valid[p] = status_table[p*(TARGET_BITS+1) + TARGET_BITS];
-    assign status_table_target[p*TARGET_BITS +: TARGET_BITS] = status_table[p*(TARGET_BITS+1) +: TARGET_BITS];
-  end
+  assign {status_ready, status_active, status_overflow} = status_captured;
 
   mlse_register_file u_register_file (
     .hclk                     (hclk),
@@ -169,12 +163,12 @@ module mlse_bank
     .config_target_write      (host_target_write),
     .config_target_subcarrier (host_target_subcarrier),
     .config_target_value      (host_target_value),
+    .status_take              (status_take),
     .status_strobe            (status_strobe),
     .status_overflow          (status_overflow),
     .status_active            (status_active),
     .status_ready             (status_ready),
-    .status_table_valid       (status_table_valid),
-    .status_table_target      (status_table_target)
+    .status_table             (status_table)
   );
 
   // configuration crossing
@@ -201,6 +195,9 @@ module mlse_bank
     .receive_clk    (clk),
     .receive_rst_n  (core_link_rst_n),
     .receive_data   (config_captured),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .receive_take   (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .receive_strobe (config_strobe)
   );
 
@@ -242,19 +239,23 @@ module mlse_bank
   );
 
   // status crossing
+  // The table part of the snapshot is captured by the register file, on the same edge as the rest.
   mlse_handshake #(
-    .WIDTH (STATUS_BITS)
+    .WIDTH (STATUS_BITS - TABLE_BITS)
   ) u_status_crossing (
     .send_clk       (clk),
     .send_rst_n     (core_link_rst_n),
     .send_launch    (status_launch),
-    .send_data      (status_data),
+    .send_data      (status_data[STATUS_BITS-TABLE_BITS-1:0]),
     .send_busy      (status_busy),
     .receive_clk    (hclk),
     .receive_rst_n  (fabric_link_rst_n),
     .receive_data   (status_captured),
+    .receive_take   (status_take),
     .receive_strobe (status_strobe)
   );
+
+  assign status_table = status_data[STATUS_BITS-1 -: TABLE_BITS];
 
   // target unit
   // est_ready follows the raw core reset as well, so it is low from the moment rst_n falls. The

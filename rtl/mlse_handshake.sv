@@ -14,6 +14,7 @@ module mlse_handshake #(
   input  logic             receive_clk,
   input  logic             receive_rst_n,
   output logic [WIDTH-1:0] receive_data,
+  output logic             receive_take,
   output logic             receive_strobe
 );
 
@@ -75,6 +76,7 @@ module mlse_handshake #(
   end
 
   assign receive_data = data_q;
+  assign receive_take = take_q;
   assign receive_strobe = taken_q;
 
 endmodule

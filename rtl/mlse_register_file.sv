@@ -3,9 +3,10 @@
 // first cycle after hresetn rises is held with wait states until the registers have left reset.
 // A write to a register that the core uses starts a configuration transfer and waits while another is
 // pending or in flight, which keeps the register file stable as the held data of the crossing.
-// After either reset the whole set is sent twice, first with the enables cleared and then with the real ones.
-// While the core is in reset nothing crosses, so writes end at once and the reload carries them, with one
-// TARGET_P write held for it.
+// After either reset the whole set is sent with the enables cleared and then with the real ones.
+// While the core is in reset nothing crosses, so writes end at once and the reload carries them. The
+// TARGET_P writes of a core reset are kept in the fabric's copy of the target table, which takes no status
+// meanwhile, and the reload carries them one a transfer, the last with the enables.
 module mlse_register_file
   import mlse_pkg::*;
 (
@@ -40,12 +41,12 @@ module mlse_register_file
   output logic [TARGET_BITS-1:0]              config_target_value,
 
   // status transfer
+  input  logic                                status_take,
   input  logic                                status_strobe,
   input  logic [PARTITIONS-1:0]               status_overflow,
   input  logic [PARTITIONS-1:0]               status_active,
   input  logic                                status_ready,
-  input  logic [PARTITIONS-1:0]               status_table_valid,
-  input  logic [PARTITIONS*TARGET_BITS-1:0]   status_table_target
+  input  logic [PARTITIONS*(TARGET_BITS+1)-1:0] status_table
 );
 
   // word indices
@@ -118,9 +119,8 @@ module mlse_register_file
   logic       write_enable;
 
   assign leaving_reset = phase_q & ~regs_rst_n_q & (reset_wait_q != 2'd3);
-  // In a core reset only a second target write waits, for the first one's transfer after the reload.
-  assign config_wait = phase_q & write_q & word_q & is_config & regs_rst_n_q & reset_n
-                       & (link_rst_n_q ? ~config_idle : is_target & target_write_q);
+  assign config_wait = phase_q & write_q & word_q & is_config & regs_rst_n_q & reset_n & link_rst_n_q
+                       & ~config_idle;
   assign served = phase_q & regs_rst_n_q & reset_n & ~config_wait;
   assign write_enable = served & write_q & word_q;
 
@@ -174,9 +174,44 @@ module mlse_register_file
   logic [TARGET_BITS-1:0] target_value_q;
 
   always_ff @(posedge hclk) begin
-    if (write_enable && is_target) begin
+    if (write_enable && is_target && link_rst_n_q) begin
       target_subcarrier_q <= index_q[2:0];
       target_value_q <= write_target;
+    end
+  end
+
+  // table as last reported, and the target writes of a core reset
+  logic [PARTITIONS-1:0]  table_valid_q;
+  logic [TARGET_BITS-1:0] table_target_q [PARTITIONS];
+  logic [PARTITIONS-1:0]  held_q;
+  logic                   table_capture;
+  logic                   table_captured_q;
+  logic [2:0]             held_pick;
+
+  assign table_capture = status_take & ~(|held_q);
+
+  always_ff @(posedge hclk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      // A transfer taken in the cycle after the link reset falls must not overwrite a write.
+      if (write_enable && is_target && !link_rst_n_q && index_q[2:0] == 3'(p)) begin
+        table_target_q[p] <= write_target;
+      end else if (table_capture) begin
+        table_valid_q[p] <= status_table[p*(TARGET_BITS+1) + TARGET_BITS];
+        table_target_q[p] <= status_table[p*(TARGET_BITS+1) +: TARGET_BITS];
+      end
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    table_captured_q <= table_capture;
+  end
+
+  always_comb begin
+    held_pick = '0;
+    for (int p = PARTITIONS - 1; p >= 0; p--) begin
+      if (held_q[p]) begin
+        held_pick = 3'(p);
+      end
     end
   end
 
@@ -185,9 +220,18 @@ module mlse_register_file
   logic in_flight_q;
   logic final_q;
   logic launch;
+  logic carried;
 
-  assign config_idle = ~pending_q & ~in_flight_q;
+  logic [PARTITIONS-1:0] held_left;
+
+  assign config_idle = ~pending_q & ~in_flight_q & ~(|held_q);
+  assign held_left = target_write_q ? held_q : held_q & ~(PARTITIONS'(1) << held_pick);
   assign launch = pending_q & ~in_flight_q & ~config_busy;
+
+  // Once the core's end of the crossing is reset, from two clk edges after rst_n falls, the request end can
+  // see a transfer end that never reached the table. core_reset_n is low by then, so no target write is
+  // dropped for it.
+  assign carried = core_reset_n & in_flight_q & ~config_busy;
 
   always_ff @(posedge hclk) begin
     if (!link_rst_n_q) begin
@@ -201,7 +245,7 @@ module mlse_register_file
       end else if (in_flight_q && !config_busy) begin
         in_flight_q <= 1'b0;
         if (!final_q) begin
-          final_q <= 1'b1;
+          final_q <= (held_left & (held_left - 1'b1)) == '0;
           pending_q <= 1'b1;
         end
       end
@@ -211,24 +255,36 @@ module mlse_register_file
     end
   end
 
-  // A target write made in a core reset is kept for the reload, and one caught in flight by the reset is
-  // dropped with the table that it was meant for.
+  // A target write stays until a transfer that carried it has ended outside a core reset, so one caught
+  // crossing by the reset goes again after the reload. The write taken before the reset goes first.
   always_ff @(posedge hclk) begin
-    if (!regs_rst_n_q || (!link_rst_n_q && in_flight_q)) begin
+    if (!regs_rst_n_q) begin
       target_write_q <= 1'b0;
-    end else if (write_enable && is_target) begin
+    end else if (write_enable && is_target && link_rst_n_q) begin
       target_write_q <= 1'b1;
-    end else if (link_rst_n_q && in_flight_q && !config_busy) begin
+    end else if (carried) begin
       target_write_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!regs_rst_n_q) begin
+        held_q[p] <= 1'b0;
+      end else if (write_enable && is_target && !link_rst_n_q && index_q[2:0] == 3'(p)) begin
+        held_q[p] <= 1'b1;
+      end else if (carried && !target_write_q && held_pick == 3'(p)) begin
+        held_q[p] <= 1'b0;
+      end
     end
   end
 
   assign config_launch = launch;
   assign config_enable = enable_q;
   assign config_final = final_q;
-  assign config_target_write = target_write_q;
-  assign config_target_subcarrier = target_subcarrier_q;
-  assign config_target_value = target_value_q;
+  assign config_target_write = target_write_q | (|held_q);
+  assign config_target_subcarrier = target_write_q ? target_subcarrier_q : held_pick;
+  assign config_target_value = target_write_q ? target_value_q : table_target_q[held_pick];
 
   for (genvar k = 0; k < THRESHOLDS; k++) begin : pack_threshold
     assign config_thresholds[k*POWER_BITS +: POWER_BITS] = threshold_q[k];
@@ -246,7 +302,7 @@ module mlse_register_file
   always_ff @(posedge hclk) begin
     if (!link_rst_n_q) begin
       status_valid_q <= 1'b0;
-    end else if (status_strobe) begin
+    end else if (table_captured_q) begin
       status_valid_q <= 1'b1;
     end
   end
@@ -266,7 +322,7 @@ module mlse_register_file
   logic [31:0] read_word;
   logic [TARGET_BITS-1:0] table_target;
 
-  assign table_target = status_table_target[index_q[2:0]*TARGET_BITS +: TARGET_BITS];
+  assign table_target = table_target_q[index_q[2:0]];
 
   always_comb begin
     read_word = '0;
@@ -297,7 +353,7 @@ module mlse_register_file
       read_word[5:0] = table_target[5:0];
       read_word[13:8] = table_target[11:6];
       read_word[16] = table_target[12];
-      read_word[31] = status_table_valid[index_q[2:0]];
+      read_word[31] = table_valid_q[index_q[2:0]];
     end
   end
 
