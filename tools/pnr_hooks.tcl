@@ -6,3 +6,14 @@
 proc estimate_by_extraction_rules {rules} {
   set_extraction_rules_file -flow $rules
 }
+
+# Repair leaves out its cures of nets that switching neighbours could throw (resets, inputs of blocks,
+# wires over hardened blocks). No check of sign-off asks for them.
+proc leave_out_noise_cures {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# The same cures back in, on a database that was saved without them.
+proc restore_noise_cures {} {
+  set_signoff_parts -reset
+}
