@@ -358,6 +358,26 @@ proc load_stage {database} {
   read_views
   read_db [file join $::results $database]
   read_constraints
+  noise_cures
+}
+
+# From the clock tree on, a level may leave out the repairs against switching neighbours (noise_cures 0
+# in its settings). A step may take them back for a while by naming cures 1, and return to the level's
+# setting by naming none. The router's own commands for that stand in the hook file (PNR_HOOKS);
+# without them such a level stops.
+proc noise_cures {{cures ""}} {
+  if {$cures eq ""} {
+    if {![info exists ::noise_cures] || !([info exists ::past_placement]
+        || ([info exists ::clock_tree_built] && $::clock_tree_built))} {
+      return
+    }
+    set cures $::noise_cures
+  }
+  set command [expr {$cures ? "restore_noise_cures" : "leave_out_noise_cures"}]
+  if {[info commands $command] eq ""} {
+    error "noise cures: the settings ask for $command, and no hook file gives it"
+  }
+  $command
 }
 
 proc save_stage {name {with_def 0}} {

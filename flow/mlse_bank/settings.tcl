@@ -125,6 +125,13 @@ set scan_enable_fanout_limit 64
 set case_ports {scan_en test_mode}
 set port_buffer BUFx2_ASAP7_75t_L
 
+# Limit repair
+# From the clock tree on, the router's repair also buffers nets into and over the partitions against
+# switching neighbours, which no sign-off limit asks for. On the global routes it buffered 2,124 to
+# 2,238 nets with about 2,500 cells (some 180 um2), and the count swung by a thousand between layouts
+# of nearly the same netlist. The top leaves these cures out and repairs slew, load and fanout alone.
+set noise_cures 0
+
 # Timing repair from the clock tree on, in ps
 set repair_corners {SS FF}
 set setup_margin 10

@@ -44,7 +44,8 @@ proc eco_ports {} {
   return $ports
 }
 
-# Cells between a port and the register that drives it, port side first
+# Cells between a port and the register that drives it, port side first. Repair may have
+# sized an inverter of the chain to one of the kit's CKINV cells.
 proc chain_of {bterm} {
   set net [$bterm getNet]
   set cells {}
@@ -54,7 +55,7 @@ proc chain_of {bterm} {
       error "eco: no driver on [$net getName] behind port [$bterm getName]"
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} break
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} break
     lappend cells $inst
     set net [[input_of $inst] getNet]
   }
@@ -212,6 +213,9 @@ if {$step eq "repair"} {
   load_stage eco_1_pins.odb
   set block [ord::get_db_block]
   hold_clock_tree
+  if {[info exists eco_noise_cures]} {
+    noise_cures $eco_noise_cures
+  }
 
   set start {}
   foreach inst [$block getInsts] {
@@ -229,7 +233,7 @@ if {$step eq "repair"} {
       error "eco: port [$bterm getName] is driven from [$stage getName], not from a far collection stage"
     }
     set port_buffer [lindex $cells 0]
-    if {[regexp {^INV} [[$port_buffer getMaster] getName]]} {
+    if {[regexp {^(INV|CKINV)} [[$port_buffer getMaster] getName]]} {
       error "eco: port [$bterm getName] has an inverter, not a buffer, at its pin"
     }
     foreach cell [lrange $cells 1 end] {
@@ -250,7 +254,7 @@ if {$step eq "repair"} {
 
     lassign [chain_of $bterm] cells stage
     foreach cell [lrange $cells 1 end] {
-      if {![regexp {^INV} [[$cell getMaster] getName]]} continue
+      if {![regexp {^(INV|CKINV)} [[$cell getMaster] getName]]} continue
       set driver [[driver_of [[input_of $cell] getNet]] getInst]
       $cell setLocation {*}[$driver getLocation]
       lappend moved [$cell getName]
@@ -325,7 +329,7 @@ if {$step eq "repair"} {
     incr input_nets
     foreach iterm [$net getITerms] {
       set cell [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} continue
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} [[$cell getMaster] getName]]} continue
       dict set open_cells [$cell getName] 1
       lappend pending [[output_of $cell] getNet]
     }
@@ -443,6 +447,7 @@ if {$step eq "repair"} {
     }
   }
   puts "eco: $wires more wires removed on the nets of changed cells"
+  noise_cures
 
   estimate_parasitics -placement
   report_ports eco_2_repair

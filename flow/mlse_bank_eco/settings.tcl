@@ -57,6 +57,14 @@ if {[info exists ::env(MLSE_GRADE)] && $::env(MLSE_GRADE) == 950} {
   set input_hold_trim [list $eco_inputs 20 12]
 }
 
+# Limit repair
+# The decision buses cross the row to the east edge, about 800 um from partition 0, and without
+# the router's cures against switching neighbours their edges came too slow: on a 950 MHz base
+# laid out without them, partitions 0 to 3 ended 38 to 45 ps short at SS. The repair of the
+# chains takes them back. The later stages leave them out as the base does, since with them the
+# router's repair after detailed routing buffered 365 nets and resized 580 cells outside the chains.
+set eco_noise_cures 1
+
 # Estimates
 # The ECO repairs the decision buses on placement estimates, before their routes exist. On the
 # same base at 850 MHz, partition 2's bus kept +47 ps at repair and came out at -10 ps routed with the
