@@ -28,6 +28,8 @@ SIM_TWO_STATE = $(SIM) --two-state=$(1) --two-state-module mlse_bank
 SIM_BENCH_TWO_STATE = $(SIM_BENCH) --two-state=$(1) --two-state-module mlse_bank
 # lets the testbench's power_up test set part of the power-up state through the RTL's own names
 SIM_POWER_UP_STATE = -D RTL_POWER_UP_STATE
+# lets the testbench check the crossings' held data through the RTL's own names
+SIM_HELD_DATA_CHECK = -D RTL_HELD_DATA_CHECK
 
 # equivalence: $(EQUIV_RUN) TOP NETLIST STAGES_DIR WORK_DIR FILE... proves NETLIST equal to the RTL
 EQUIV ?= eqcheck
