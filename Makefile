@@ -253,7 +253,7 @@ sim-bench: $(foreach run,$(BENCH_RUNS),$(BUILD)/sim/$(run).log)
 
 $(BUILD)/sim/%.log: $(BANK_FILES) $(BENCH_FILES) $(SIM_MODELS) FORCE
 	mkdir -p $(@D)
-	$(SIM_BENCH) $(BANK_FILES) $(SIM_MODELS) $(BENCH_FILES) --top mlse_bank_tb +test=$* +period_ns=1.176 > $@.tmp 2>&1 \
+	$(SIM_BENCH) $(SIM_HELD_DATA_CHECK) $(BANK_FILES) $(SIM_MODELS) $(BENCH_FILES) --top mlse_bank_tb +test=$* +period_ns=1.176 > $@.tmp 2>&1 \
 	  || { tail -n 20 $@.tmp; echo "simulator run $* failed"; exit 1; }
 	tail -n 1 $@.tmp | grep -qx "BENCH PASS" || { tail -n 20 $@.tmp; echo "simulator run $*: no BENCH PASS"; exit 1; }
 	mv $@.tmp $@

@@ -59,7 +59,7 @@
       "+test=capacity",
       "+test=power_up+registers",
       "+test=reset_core+reset_entry+reset_target_edge",
-      "+test=reset_fabric",
+      "+test=reset_fabric+reset_twice",
       "+test=reset_both",
       "+test=reset_sweep+reset_write+reset_targets",
       "+test=disable",

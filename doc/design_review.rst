@@ -228,3 +228,50 @@ FF. It showed three faults, none of which fails a check.
      - minor
      - The stage stops when a level that sizes SRAM gates (``macro_clock_gate_cell``) has an SRAM without one.
      - clock-tree stage, seen to stop on the netlist before the gates (run record power-2)
+
+Review of the TARGET_P repair
+-----------------------------
+
+The register file keeps every ``TARGET_P`` write of a core reset in its copy of the target table and the
+reload carries them, and that copy is now captured from the core's snapshot on the status handshake's take
+cycle. The review read the mended register file, bank and handshake against the interface description and
+worked cases through them cycle by cycle, with a scratch testbench of its own in the four-state simulator:
+reloads of none to eight entries, 720 writes around the fall of ``rst_n`` at 16 phases, writes around the
+reset's end, fabric resets during and after a core reset, and five random runs of 150 episodes of mixed
+resets and writes at both grades. It showed three faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A second core reset before the reload is done loses the entries that the reload had carried so far:
+       ``TARGET_0`` written in a reset, a second reset of 20 cycles 3 cycles after the first ends, and
+       ``TARGET_0`` reads 0 after the second reload. With three entries and the second reset 28 cycles after
+       the end, entry 0 was lost. The write taken just before a reset is lost the same way.
+     - major
+     - A held write stays until the last transfer of a reload ends outside a core reset. The entries sent so
+       far are marked, and a link reset clears the marks, so the next reload sends them all again.
+     - test ``reset_twice``
+   * - T2
+     - With no held write to carry, the configuration crossing's target fields came from the table copy,
+       which status transfers rewrite, so the held data changed while a transfer was open (four times in
+       60 ``ENABLE`` writes with estimates moving subcarrier 0 between two bins). The core ignores the
+       fields then, but the crossing's rule is broken.
+     - minor
+     - The fields come from the last write's registers unless a held write is being carried.
+     - the testbench's check of both crossings' held data, in every run
+   * - T3
+     - After a fabric reset alone, ``TARGET_P`` reads return entries from the first status transfer,
+       before the reload is done. The register file did this before the repair too, and the interface
+       description said so until the repair's own wording claimed otherwise.
+     - minor
+     - None in the design; the interface description again states what the bank does.
+     - the review's own case (reads after a fabric reset alone); no test of the project's testbench reads
+       ``TARGET_P`` before that reload is done
+

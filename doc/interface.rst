@@ -156,19 +156,21 @@ as ``est_ready`` does. ``STATUS.overflow[P]`` is set when subcarrier P had to dr
 was full, which can only happen outside the input contract. A write of ``TARGET_P`` sets the core's table entry for
 P and makes it valid. A read of ``TARGET_P`` returns the core's table entry for P as last reported through the
 status crossing, which refreshes about every 20 core cycles. After either reset, ``STATUS.active``,
-``STATUS.ready`` and the ``TARGET_P`` reads return 0 until the first status transfer after the reload has
-arrived.
+``STATUS.ready`` and the ``TARGET_P`` reads return 0 until the first status transfer has arrived, and after a
+core reset with ``TARGET_P`` writes in it the register file takes status transfers again only once the reload is
+done.
 ``STATUS.overflow`` is cleared only by a fabric reset or a write of 1, so it keeps its value through a core reset.
 An overflow that arrives in the same cycle as a write of 1 to clear its bit wins, so the bit stays set.
 
 Writes reach the core through a handshake. A word write to ``ENABLE``, ``THRESHOLD_k``, ``BIN_TARGET_j`` or
 ``TARGET_P`` waits while the previous such write, or the reload after a reset, is still crossing, at most 8
 ``hclk`` cycles for each transfer (16 for the usual reload of two). While the core is in reset nothing crosses,
-and such a write ends without wait states, or after at most 2 if its data phase ends in the first two ``hclk``
-cycles after ``rst_n`` falls. The register reads its new value at once, and the reload after the reset carries it
+and such a write ends without wait states. One whose data phase is open in the first ``hclk`` cycles after
+``rst_n`` falls, waiting for a transfer, ends by the fourth ``hclk`` edge after the fall. The register reads its new value at once, and the reload after the reset carries it
 to the core. This holds for ``TARGET_P`` too: the reload carries the last value written to each entry while the
 core was in reset, one entry a transfer, and every such entry is in the table when ``est_ready`` rises, so an
-estimate taken after that wins over it. The reload takes two transfers when at most two entries were written,
+estimate taken after that wins over it. A core reset that begins before the reload is done starts it again,
+with all of these entries. The reload takes two transfers when at most two entries were written,
 and one more for each entry beyond two. A ``TARGET_P`` write whose data phase ended before ``rst_n`` fell and that
 is still crossing then either reaches the table before the reset empties it or is carried by the reload, and
 which of the two is free. Any other write ends without wait states. Reads never wait, except while the register

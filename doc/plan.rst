@@ -137,7 +137,9 @@ writes the bin's target into its table. The table has a valid bit per subcarrier
 reset. The unit broadcasts every change down the broadcast pipeline and otherwise cycles through the valid entries,
 one a cycle. A partition drops its samples until it has received a target, and each pass takes the newest target
 that arrived before it started. So a target written while a subcarrier is disabled, or before the enables of a
-reload, is in effect when the subcarrier starts.
+reload, is in effect when the subcarrier starts. A ``TARGET_P`` write made while the core is in reset waits in
+the register file's copy of the table, which takes no status until the reload is done, and the reload carries
+such writes one a transfer, the last of them with the enables.
 
 Sizing
 ------

@@ -39,6 +39,30 @@ rising edges, unless a test names a longer one. Once the bench is
 armed, ``est_ready``, ``hreadyout``, the decision valids and the read data are never unknown. A beat on a
 subcarrier that the bench has stopped or disabled is an error.
 
+Two more checks watch the data that each clock-domain crossing holds for its transfer. They read the bank's
+own nets, so the bench compiles them only where ``RTL_HELD_DATA_CHECK`` is defined. The four-state runs of
+``make sim-bench`` define it, and CI runs them. Sign-off's bench does not, because its design check refuses a
+bench that reaches inside ``dut`` outside such a block, and because sign-off also runs the bench on netlists,
+which lack these names. A run without the define prints that the held data is unchecked.
+
+=================== ==========================================================================================
+Crossing            Fails when
+=================== ==========================================================================================
+configuration       ``u_config_crossing.send_data`` differs between two ``hclk`` edges in a row at which
+                    ``u_config_crossing.send_busy`` is high
+status              ``u_status_crossing.send_data`` differs between two ``clk`` edges in a row at which
+                    ``u_status_crossing.send_busy`` is high
+=================== ==========================================================================================
+
+Each end of a crossing changes its data and its busy flag only at its own clock's edges, so a comparison at
+those edges sees every change. The comparison is ``!==``, so data that stays unknown does not count as a
+change. The first change in a test fails the run with the crossing, the changed bits and the time, and the test
+prints how many changes it saw when it ends. On the register file before the mend of TARGET writes in repeated
+core resets, the target value field of the configuration crossing changed under the start-up reload in ten of
+the twelve runs, and many times more under the ENABLE writes of ``reset_twice``. With that register file,
+``workload`` fails at cycle 46 (``configuration crossing: send_data bits 213 to 201 changed while send_busy was
+high``), and ``reset_fabric+reset_twice`` fails in both of its tests, the second also on its table reads.
+
 Checking against the reference model
 ------------------------------------
 
@@ -131,16 +155,25 @@ reset_targets     core resets of 530 and 820 cycles in mid-traffic,     no wait 
                   then a 450-cycle one with writes of TARGET_5, 2, 7    waits in the reload of 8 ``hclk`` cycles a
                   and 3, the three odd ones with other streams'         transfer at most (the longest printed), the
                   targets, and estimates for 3, 7 and 5 held from       estimates taken at the first three edges with
-                  inside the reset (run                                 ``est_ready`` high and their bin targets read back
-                  ``reset_sweep+reset_write+reset_targets``)            after the status refresh and again 176 cycles
-                                                                        later, then every decision on the targets that the
-                                                                        table ends with
+                  inside the reset, and last a 400-cycle one in which   ``est_ready`` high and their bin targets read back
+                  each entry's word write is followed by a read with    after the status refresh and again 176 cycles
+                  other data on ``hwdata`` and a byte and a halfword    later, then every decision on the targets that the
+                  write with other values (run                          table ends with, and after the last reset every
+                  ``reset_sweep+reset_write+reset_targets``)            entry with its word write's value
 broadcast         an estimate at every edge for seven subcarriers, each the eighth starts with its kept target within
                   changing its entry; the eighth enabled with a kept    48 + 48 cycles (STATUS), and a pass that starts
                   target (case A) or written twelve times while it runs 16 + 24 cycles after a write uses it; a
                   (case B); with no other traffic, eight estimates for  pass whose last sample arrives 9 cycles after
                   subcarrier 1, each just after one for subcarrier 4    the estimate uses it (case C)
                   (case C) (run ``target_change+broadcast``)
+reset_twice       core resets with TARGET_0, entries 0 to 2, all eight  ``est_ready`` low when the second reset falls,
+                  written, or one write taken at the reset's first      then high within 32 cycles a reload transfer of
+                  ``hclk`` edge, each ending at four points of an       that reset's end, each entry written in the first
+                  ``hclk`` period and followed 3, 10, 16, 20 or 28      reset valid with its value and the others 0 at the
+                  cycles later by a 20-cycle reset with no write;       first reads after STATUS shows ready, the lone
+                  before them, 60 ENABLE writes under estimates for     write's address phase at the first edge with at
+                  subcarrier 0 at every edge in bins 0 and 7 (run       most 2 wait states
+                  ``reset_fabric+reset_twice``)
 ================= ===================================================== ==================================================
 
 The power-up case that the ``power_up`` test is there for shows only from a two-state start in which a
@@ -149,9 +182,9 @@ simulator's two-state mode from that state, which the bench sets through the RTL
 forbids a bench that reaches inside ``dut``), and then from random two-state starts at eight fixed seeds, together
 with the reset check.
 
-All twelve runs take 3.7 s together in sign-off's simulator (run mut_mlse_bank), against a budget of 40 s.
+All twelve runs take about 6 s together in sign-off's simulator at either grade, against a budget of 40 s.
 
-Three of the checks depend on exact timing, and the bench derives that timing from what it sees at the ports:
+Four of the checks depend on exact timing, and the bench derives that timing from what it sees at the ports:
 
 * In ``reset_fabric`` the TARGET write's data phase ends at an ``hclk`` edge and ``hresetn`` falls at the next
   falling edge. The write would need one more ``hclk`` edge to launch and about four core cycles to cross, while
@@ -173,6 +206,14 @@ Three of the checks depend on exact timing, and the bench derives that timing fr
   refresh instead can be up to 16 cycles late, because the refresh then takes every other cycle over eight
   entries. The eight changes are therefore taken at every second cycle of a 16-cycle round, so that they meet
   the refresh at each point of it.
+* A case of ``reset_twice`` tests something only if the second reset falls before ``est_ready`` rises, so the
+  bench fails a case in which it rose first. The interface bounds the reload only from above. The reload of
+  one entry took 30 to 36 cycles at 850 MHz and 33 to 40 at 950 MHz, so the 28-cycle case has 2 cycles to
+  spare at 850 MHz. Whether the fabric sees a short gap between the two resets depends on where its edges fall,
+  which is why the first reset ends at four points of an ``hclk`` period. For the lone write, ``rst_n`` falls
+  at the first falling ``clk`` edge from 0.1 ns after a rising ``hclk`` edge, which is before the next falling
+  ``hclk`` edge, where the master puts out the address, so the address phase is taken at the first rising
+  ``hclk`` edge after the fall.
 
 Mutants
 -------
@@ -378,3 +419,18 @@ cycles where the mutant differs. At all four tops, both revisions at both grades
 ``broadcast`` run caught 12, and the draw left 5, 90 and 103 (29 of 30 and 18 of 20). Lines and branches
 were covered at 99.5% in the partition and 99.7% at the top, and every bench run gave 4.8 decisions a cycle
 and a latency of 246 cycles.
+
+On the register file with the mend of TARGET writes in repeated core resets, a draw of the top's mutants left 94
+(control), ``write_enable && is_target`` inverted in the write condition of ``table_target_q``. Sign-off changes
+the RTL as it is read, with the loop over the entries unrolled, so the condition is inverted in entry 0's copy
+alone. In a core reset that entry then takes the target field of ``hwdata`` in every cycle in which the last
+address phase's word index has 0 in its low three bits and no TARGET write is in its data phase, and it skips the
+TARGET_0 write itself. After such a write the bench used to leave ``haddr`` on TARGET_0 and the written value on
+``hwdata`` until the reset ended, so the entry still ended with the right value. The last case of
+``reset_targets`` was added for it: each entry's word write is followed by a read with other data on ``hwdata``
+and by a byte and a halfword write of other values, which the register file must ignore. With the mutant written
+into the RTL by hand, the case fails in sign-off's simulator and in the four-state one (``TARGET_0 reads
+0x8001380b, expected 0x80002d1e``, the halfword write's value), and the same run without the case passes on it in
+the four-state simulator. The same inversion in every entry's copy is caught already by the 670-cycle reset of
+``reset_targets``, because the THRESHOLD_6 writes from its end start while the link reset is still low, and index
+10 lands in entry 2 (``TARGET_2 reads 0x80000e00``).

@@ -184,6 +184,10 @@ module mlse_register_file
   logic [PARTITIONS-1:0]  table_valid_q;
   logic [TARGET_BITS-1:0] table_target_q [PARTITIONS];
   logic [PARTITIONS-1:0]  held_q;
+  logic [PARTITIONS-1:0]  sent_q;
+  logic [PARTITIONS-1:0]  held_waiting;
+  logic                   single_sent_q;
+  logic                   single_waiting;
   logic                   table_capture;
   logic                   table_captured_q;
   logic [2:0]             held_pick;
@@ -206,10 +210,15 @@ module mlse_register_file
     table_captured_q <= table_capture;
   end
 
+  // Writes not yet carried by this reload. A held write stays until the reload is done, so that a core
+  // reset in mid reload sends it again, and the copy of the table takes no status meanwhile.
+  assign held_waiting = held_q & ~sent_q;
+  assign single_waiting = target_write_q & ~single_sent_q;
+
   always_comb begin
     held_pick = '0;
     for (int p = PARTITIONS - 1; p >= 0; p--) begin
-      if (held_q[p]) begin
+      if (held_waiting[p]) begin
         held_pick = 3'(p);
       end
     end
@@ -225,13 +234,24 @@ module mlse_register_file
   logic [PARTITIONS-1:0] held_left;
 
   assign config_idle = ~pending_q & ~in_flight_q & ~(|held_q);
-  assign held_left = target_write_q ? held_q : held_q & ~(PARTITIONS'(1) << held_pick);
+  assign held_left = single_waiting ? held_waiting : held_waiting & ~(PARTITIONS'(1) << held_pick);
   assign launch = pending_q & ~in_flight_q & ~config_busy;
 
-  // Once the core's end of the crossing is reset, from two clk edges after rst_n falls, the request end can
+  // Once the core's end of the crossing is reset, a few clk edges after rst_n falls, the request end can
   // see a transfer end that never reached the table. core_reset_n is low by then, so no target write is
-  // dropped for it.
+  // taken as carried for it.
   assign carried = core_reset_n & in_flight_q & ~config_busy;
+
+  always_ff @(posedge hclk) begin
+    if (!link_rst_n_q || (carried && final_q)) begin
+      sent_q <= '0;
+      single_sent_q <= 1'b0;
+    end else if (carried && single_waiting) begin
+      single_sent_q <= 1'b1;
+    end else if (carried) begin
+      sent_q <= sent_q | held_waiting & (PARTITIONS'(1) << held_pick);
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (!link_rst_n_q) begin
@@ -255,14 +275,14 @@ module mlse_register_file
     end
   end
 
-  // A target write stays until a transfer that carried it has ended outside a core reset, so one caught
-  // crossing by the reset goes again after the reload. The write taken before the reset goes first.
+  // A target write stays until the last transfer of the reload that carried it has ended outside a core
+  // reset, so one caught crossing by a reset goes again after it. The write taken before the reset goes first.
   always_ff @(posedge hclk) begin
     if (!regs_rst_n_q) begin
       target_write_q <= 1'b0;
     end else if (write_enable && is_target && link_rst_n_q) begin
       target_write_q <= 1'b1;
-    end else if (carried) begin
+    end else if (carried && final_q) begin
       target_write_q <= 1'b0;
     end
   end
@@ -273,7 +293,7 @@ module mlse_register_file
         held_q[p] <= 1'b0;
       end else if (write_enable && is_target && !link_rst_n_q && index_q[2:0] == 3'(p)) begin
         held_q[p] <= 1'b1;
-      end else if (carried && !target_write_q && held_pick == 3'(p)) begin
+      end else if (carried && final_q) begin
         held_q[p] <= 1'b0;
       end
     end
@@ -282,9 +302,14 @@ module mlse_register_file
   assign config_launch = launch;
   assign config_enable = enable_q;
   assign config_final = final_q;
-  assign config_target_write = target_write_q | (|held_q);
-  assign config_target_subcarrier = target_write_q ? target_subcarrier_q : held_pick;
-  assign config_target_value = target_write_q ? target_value_q : table_target_q[held_pick];
+  // Without a held write to carry, the fields come from the registers of the last write, which stay
+  // stable while a transfer is open.
+  logic carry_held;
+
+  assign carry_held = ~single_waiting & (|held_waiting);
+  assign config_target_write = single_waiting | (|held_waiting);
+  assign config_target_subcarrier = carry_held ? held_pick : target_subcarrier_q;
+  assign config_target_value = carry_held ? table_target_q[held_pick] : target_value_q;
 
   for (genvar k = 0; k < THRESHOLDS; k++) begin : pack_threshold
     assign config_thresholds[k*POWER_BITS +: POWER_BITS] = threshold_q[k];
