@@ -58,3 +58,6 @@ mut_final,2026-12-25,mlse_bank,coverage and mutants,,,,,,,0776d47,signoff --only
 power-2,2026-12-25,mlse_detector/mlse_detector_950,sign-off placement/slack/electrical/power/clocks,0.046/0.068,0.000,0.012/0.009,,,4704/4728,e415bb2,each SRAM's clock behind its own gate opened by the chip enable (ba02c16) and hung on the register tree in place of its clock buffer (e415bb2): partition power 33.72 -> 30.33 mW (850 MHz) and 36.16 -> 32.34 mW (950 MHz); hold cells 525 -> 640 and 481 -> 603; ICGx8DC trial at 850 MHz 30.29 mW with 564 hold cells (not taken)
 area-1,2026-12-26,mlse_bank_950/mlse_bank_eco_950,whole sign-off,0.009/0.003,0.000,0.012/0.012,,,1380/1385,4c38252,950 MHz top over its area goal (1399.5 um2) after the partition changed: power recovery on the global routes with cells sized only (57977f8; a trial that also removed buffers ended -264.7 ps); ECO estimate inputs -6.9 ps at SS mended by sizing down hold cells on their chains (511e5a4); ECO split 700/400/900 of its 2000 cells (4c38252)
 signoff-13,2026-12-26,all six,whole sign-off,0.046/0.108/0.034/0.068/0.009/0.003,0.000,0.012/0.011/0.011/0.009/0.012/0.012,,0/0/0/0/0/0,4704/1374/1359/4728/1380/1385,c8051dc/511e5a4/4c38252,SIGNOFF PASS at all six (850 MHz and the 950 MHz partition by make signoff at c8051dc; the 950 MHz tops of area-1 at 511e5a4 and 4c38252); own checks passed at both grades; four hand-offs built
+repair-2,2026-12-26,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,layout trials (make final-bank final-eco),,,,,,A 1435/1426/1443/1433; B 1435/1431/1391/1381,815e691,TARGET_P writes in a core reset kept in the register file: A with eight held entries beside the status copy (+95 flops) and B in the status copy of the table (+9 flops); both over release 1.2's area goals at 850 MHz; B taken; tests reset_targets and reset_target_edge failed before (146 and 221 wait states; 7 of 21 writes lost) and pass; review faults T1 and T2 mended at 8683a02 with test reset_twice and the held-data check
+area-2,2026-12-26,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,layout trials (make final-bank final-eco),0.217/0.085/0.119/-0.003,,0.011/0.012/0.009/0.008,,,1316/1346/1216/1248,8fc5891,the router's cures against switching neighbours left out of the top from the clock tree on (the global-route limit repair had buffered 2124 to 2238 nets with about 2500 cells); the ECO's chain repair takes them back; flow figures on the router's extraction at 8683a02 (sign-off's in signoff-14)
+signoff-14,2026-12-26,all six,whole sign-off,0.046/0.221/0.079/0.068/0.102/0.016,0.000,0.012/0.011/0.011/0.009/0.010/0.010,,0/0/0/0/0/0,4704/1316/1346/4728/1216/1248,8683a02/1d788d5,SIGNOFF PASS at all six: partitions by make signoff at 8683a02; tops by make signoff-grade with the tops' steps at 1d788d5 after the first top runs failed crossings on two unlisted register-file flops; own checks passed at both grades; four hand-offs built

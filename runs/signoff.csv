@@ -2,69 +2,69 @@ name,figure,value
 mlse_bank,bench_cycles,2957
 mlse_bank,bench_decisions_per_cycle,4.8
 mlse_bank,bench_latency_cycles,246
-mlse_bank,cell_area_um2,1373.95
+mlse_bank,cell_area_um2,1316.38
 mlse_bank,core_area_um2,126825
 mlse_bank,die_area_um2,129074
 mlse_bank,excepted_endpoints,1425
 mlse_bank,exceptions,17
-mlse_bank,hold_slack_ns,0.011077
+mlse_bank,hold_slack_ns,0.011164
 mlse_bank,max_delays_ns,11.176
 mlse_bank,period_ns,1.176
-mlse_bank,power_mw,247.911
-mlse_bank,setup_slack_ns,0.108367
-mlse_bank,synth_cells,4859
-mlse_bank,timed_endpoints,9002
-mlse_bank,wire_length_um,141518
+mlse_bank,power_mw,247.922
+mlse_bank,setup_slack_ns,0.220529
+mlse_bank,synth_cells,5090
+mlse_bank,timed_endpoints,9074
+mlse_bank,wire_length_um,151226
 mlse_bank_950,bench_cycles,2997
 mlse_bank_950,bench_decisions_per_cycle,4.8
 mlse_bank_950,bench_latency_cycles,246
-mlse_bank_950,cell_area_um2,1380.1
+mlse_bank_950,cell_area_um2,1215.71
 mlse_bank_950,core_area_um2,126825
 mlse_bank_950,die_area_um2,129074
 mlse_bank_950,excepted_endpoints,1425
 mlse_bank_950,exceptions,17
-mlse_bank_950,hold_slack_ns,0.011706
+mlse_bank_950,hold_slack_ns,0.009785
 mlse_bank_950,max_delays_ns,11.052
 mlse_bank_950,period_ns,1.052
-mlse_bank_950,power_mw,264.513
-mlse_bank_950,setup_slack_ns,0.008976
-mlse_bank_950,synth_cells,4895
-mlse_bank_950,timed_endpoints,9002
-mlse_bank_950,wire_length_um,149805
+mlse_bank_950,power_mw,264.256
+mlse_bank_950,setup_slack_ns,0.101651
+mlse_bank_950,synth_cells,5125
+mlse_bank_950,timed_endpoints,9074
+mlse_bank_950,wire_length_um,138728
 mlse_bank_eco,bench_cycles,2957
 mlse_bank_eco,bench_decisions_per_cycle,4.8
 mlse_bank_eco,bench_latency_cycles,246
-mlse_bank_eco,cell_area_um2,1359.35
+mlse_bank_eco,cell_area_um2,1346
 mlse_bank_eco,core_area_um2,126825
 mlse_bank_eco,die_area_um2,129074
-mlse_bank_eco,eco_cells,1015
+mlse_bank_eco,eco_cells,1213
 mlse_bank_eco,excepted_endpoints,1425
 mlse_bank_eco,exceptions,17
-mlse_bank_eco,hold_slack_ns,0.011077
+mlse_bank_eco,hold_slack_ns,0.011163
 mlse_bank_eco,max_delays_ns,11.176
 mlse_bank_eco,period_ns,1.176
-mlse_bank_eco,power_mw,248.001
-mlse_bank_eco,setup_slack_ns,0.03445
-mlse_bank_eco,synth_cells,4859
-mlse_bank_eco,timed_endpoints,9002
-mlse_bank_eco,wire_length_um,155472
+mlse_bank_eco,power_mw,248.147
+mlse_bank_eco,setup_slack_ns,0.078649
+mlse_bank_eco,synth_cells,5090
+mlse_bank_eco,timed_endpoints,9074
+mlse_bank_eco,wire_length_um,165778
 mlse_bank_eco_950,bench_cycles,2997
 mlse_bank_eco_950,bench_decisions_per_cycle,4.8
 mlse_bank_eco_950,bench_latency_cycles,246
-mlse_bank_eco_950,cell_area_um2,1384.87
+mlse_bank_eco_950,cell_area_um2,1248.02
 mlse_bank_eco_950,core_area_um2,126825
 mlse_bank_eco_950,die_area_um2,129074
-mlse_bank_eco_950,eco_cells,1092
+mlse_bank_eco_950,eco_cells,1150
 mlse_bank_eco_950,excepted_endpoints,1425
 mlse_bank_eco_950,exceptions,17
-mlse_bank_eco_950,hold_slack_ns,0.011706
+mlse_bank_eco_950,hold_slack_ns,0.009787
 mlse_bank_eco_950,max_delays_ns,11.052
 mlse_bank_eco_950,period_ns,1.052
-mlse_bank_eco_950,power_mw,264.648
-mlse_bank_eco_950,setup_slack_ns,0.003297
-mlse_bank_eco_950,synth_cells,4895
-mlse_bank_eco_950,timed_endpoints,9002
-mlse_bank_eco_950,wire_length_um,164000
+mlse_bank_eco_950,power_mw,264.505
+mlse_bank_eco_950,setup_slack_ns,0.015642
+mlse_bank_eco_950,synth_cells,5125
+mlse_bank_eco_950,timed_endpoints,9074
+mlse_bank_eco_950,wire_length_um,158416
 mlse_detector,bench_cycles,2957
 mlse_detector,bench_decisions_per_cycle,4.8
 mlse_detector,bench_latency_cycles,246
