@@ -434,3 +434,17 @@ into the RTL by hand, the case fails in sign-off's simulator and in the four-sta
 the four-state simulator. The same inversion in every entry's copy is caught already by the 670-cycle reset of
 ``reset_targets``, because the THRESHOLD_6 writes from its end start while the link reset is still low, and index
 10 lands in entry 2 (``TARGET_2 reads 0x80000e00``).
+
+The run signoff-14 drew the mutants of both grades again. The partition's RTL is unchanged, and its draw at
+8683a02 left the same survivors at each grade, 2, 20, 21, 26, 94 and 105 (26 of 30 and 18 of 20), with 10 set
+aside by rule as in signoff-13. The tops were drawn at 1d788d5, on the register file that keeps every
+``TARGET_P`` write of a core reset for the reload. All four tops, both revisions at both grades, drew the same
+mutants with the same verdicts, numbered afresh, and left 4, 91 and 107 (29 of 30 and 18 of 20). These are the
+5, 90 and 103 of the earlier draws, on the same lines and conditions: ``data_engine[2]`` stuck at 1 in the
+buffer write of ``u_detector_5``, bit 0 of the constant in ``fetch_index[1] != 4'd1`` in ``u_detector_7``, and
+bit 3 of ``g_fetch[0].index``'s next value in ``u_detector_7``. Their verdicts in the table above therefore
+stand. The register file's 94 of the previous paragraph (``write_enable && is_target`` inverted in the write of
+``table_target_q``) was drawn again under the same number, and at all four tops the run that chains
+``reset_sweep``, ``reset_write`` and ``reset_targets`` caught it. The target unit's 12 was caught by the
+``target_change`` and ``broadcast`` run as before. Lines and branches were covered at 99.5% in the partition
+and 99.7% at the top, and every bench run gave 4.8 decisions a cycle and a latency of 246 cycles.
