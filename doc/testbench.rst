@@ -149,17 +149,27 @@ reset_write       an 800-cycle core reset with writes of THRESHOLD_0,   no wait 
                   ``reset_sweep+reset_write+reset_targets``)            cycles of the reset's end
 reset_targets     core resets of 530 and 820 cycles in mid-traffic,     no wait state in the reset, each entry written in
                   each with a TARGET write 60 cycles in and a second 5  the reset valid with its last value after the
-                  or 40 cycles after it, a 670-cycle one with writes of reload and the others 0, ``est_ready`` within 32
-                  all eight entries, TARGET_4 twice, and writes of      cycles a reload transfer of the reset's end (one
-                  THRESHOLD_6 from its end until ``est_ready`` rises,   transfer an entry, and two for up to two entries),
-                  then a 450-cycle one with writes of TARGET_5, 2, 7    waits in the reload of 8 ``hclk`` cycles a
-                  and 3, the three odd ones with other streams'         transfer at most (the longest printed), the
-                  targets, and estimates for 3, 7 and 5 held from       estimates taken at the first three edges with
-                  inside the reset, and last a 400-cycle one in which   ``est_ready`` high and their bin targets read back
-                  each entry's word write is followed by a read with    after the status refresh and again 176 cycles
-                  other data on ``hwdata`` and a byte and a halfword    later, then every decision on the targets that the
-                  write with other values (run                          table ends with, and after the last reset every
-                  ``reset_sweep+reset_write+reset_targets``)            entry with its word write's value
+                  or 40 cycles after it, a 670-cycle one with writes of reload and the others 0, ``est_ready`` within 64
+                  all eight entries, TARGET_4 twice, and writes of      cycles of the reset's end and waits in the reload
+                  THRESHOLD_6 from its end until ``est_ready`` rises,   of 16 ``hclk`` cycles at most (the longest
+                  then a 450-cycle one with writes of TARGET_5, 2, 7    printed), whatever the number of entries, the
+                  and 3, the three odd ones with other streams'         estimates taken at the first three edges with
+                  targets, and estimates for 3, 7 and 5 held from       ``est_ready`` high and their bin targets read back
+                  inside the reset, and last a 400-cycle one in which   after the status refresh and again 176 cycles
+                  each entry's word write is followed by a read with    later, then every decision on the targets that the
+                  other data on ``hwdata`` and a byte and a halfword    table ends with, and after the last reset every
+                  write with other values (the run that chains          entry with its word write's value
+                  ``reset_sweep``, ``reset_write``, ``reset_targets``
+                  and ``reset_reload_time``)
+reset_reload_time core resets of 200 to 400 cycles with three, five or  no wait state in the reset, ``est_ready`` within
+                  eight TARGET writes 40 cycles in, then a THRESHOLD    64 cycles of the reset's end and the THRESHOLD
+                  write of its own value issued at the 1st to 6th       write within 16 wait states (the largest of each
+                  falling ``hclk`` edge after the reset's end, and      printed), the entries without an estimate with
+                  estimates for one to three of the written subcarriers their values at the first reads after STATUS shows
+                  held from inside the reset, with bin targets unlike   ready, the estimates taken at the first edges with
+                  the written values (the run that chains               ``est_ready`` high and their bin targets read back
+                  ``reset_sweep``, ``reset_write``, ``reset_targets``   after the status refresh, the other written
+                  and ``reset_reload_time``)                            entries with their values, the rest 0
 broadcast         an estimate at every edge for seven subcarriers, each the eighth starts with its kept target within
                   changing its entry; the eighth enabled with a kept    48 + 48 cycles (STATUS), and a pass that starts
                   target (case A) or written twelve times while it runs 16 + 24 cycles after a write uses it; a
@@ -167,13 +177,23 @@ broadcast         an estimate at every edge for seven subcarriers, each the eigh
                   subcarrier 1, each just after one for subcarrier 4    the estimate uses it (case C)
                   (case C) (run ``target_change+broadcast``)
 reset_twice       core resets with TARGET_0, entries 0 to 2, all eight  ``est_ready`` low when the second reset falls,
-                  written, or one write taken at the reset's first      then high within 32 cycles a reload transfer of
-                  ``hclk`` edge, each ending at four points of an       that reset's end, each entry written in the first
-                  ``hclk`` period and followed 3, 10, 16, 20 or 28      reset valid with its value and the others 0 at the
-                  cycles later by a 20-cycle reset with no write;       first reads after STATUS shows ready, the lone
-                  before them, 60 ENABLE writes under estimates for     write's address phase at the first edge with at
-                  subcarrier 0 at every edge in bins 0 and 7 (run       most 2 wait states
-                  ``reset_fabric+reset_twice``)
+                  written, or one write taken at the reset's first      then high within 64 cycles of that reset's end,
+                  ``hclk`` edge, each ending at four points of an       each entry written in the first reset valid with
+                  ``hclk`` period and followed 3, 10, 16, 20 or 28      its value and the others 0 at the first reads
+                  cycles later by a 20-cycle reset with no write;       after STATUS shows ready, the lone write's address
+                  before them, 60 ENABLE writes under estimates for     phase at the first edge with at most 2 wait states
+                  subcarrier 0 at every edge in bins 0 and 7 (run
+                  ``reset_fabric+reset_twice+reset_twice_late``)
+reset_twice_late  a 60-cycle core reset with one or two TARGET writes   ``est_ready`` low when the second reset falls and
+                  from its fifth ``hclk`` edge, or a 100-cycle one with high within 64 cycles of its end, each written
+                  all eight, then a 16-cycle reset falling 0.1 to 9.85  entry with its value at the first reads after
+                  cycles before ``est_ready`` would rise, at every      STATUS shows ready, through ``wait_target`` and
+                  whole cycle and four points within one, in eight      again 74 cycles later, the others 0, the first
+                  variants with other entries and other starts within   reference unmoved after the sweep, the sweep of
+                  the 500-cycle joint period of the clocks (1,000       each count stopped at its first failing case,
+                  cycles at 950 MHz), each run first without the second printed with its times and entries
+                  reset to time the rise (run
+                  ``reset_fabric+reset_twice+reset_twice_late``)
 ================= ===================================================== ==================================================
 
 The power-up case that the ``power_up`` test is there for shows only from a two-state start in which a
