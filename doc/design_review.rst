@@ -255,8 +255,8 @@ resets and writes at both grades. It showed three faults.
        ``TARGET_0`` reads 0 after the second reload. With three entries and the second reset 28 cycles after
        the end, entry 0 was lost. The write taken just before a reset is lost the same way.
      - major
-     - A held write stays until the last transfer of a reload ends outside a core reset. The entries sent so
-       far are marked, and a link reset clears the marks, so the next reload sends them all again.
+     - Every transfer of a reload carries all held writes, and they stay until three ``hclk`` cycles after the
+       reload's last transfer has ended with the core out of reset, so the next reload sends them all again.
      - test ``reset_twice``
    * - T2
      - With no held write to carry, the configuration crossing's target fields came from the table copy,
@@ -264,7 +264,8 @@ resets and writes at both grades. It showed three faults.
        60 ``ENABLE`` writes with estimates moving subcarrier 0 between two bins). The core ignores the
        fields then, but the crossing's rule is broken.
      - minor
-     - The fields come from the last write's registers unless a held write is being carried.
+     - An entry's field comes from the copy of the table only while that entry is held, and otherwise from
+       the last write's registers.
      - the testbench's check of both crossings' held data, in every run
    * - T3
      - After a fabric reset alone, ``TARGET_P`` reads return entries from the first status transfer,

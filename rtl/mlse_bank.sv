@@ -76,7 +76,8 @@ module mlse_bank
 
   localparam int TABLE_BITS = PARTITIONS * (TARGET_BITS + 1);
   localparam int STATUS_BITS = 2 * PARTITIONS + 1 + TABLE_BITS;
-  localparam int CONFIG_BITS = PARTITIONS + THRESHOLDS * POWER_BITS + BINS * TARGET_BITS + 2 + 3 + TARGET_BITS;
+  localparam int CONFIG_BITS = PARTITIONS + THRESHOLDS * POWER_BITS + BINS * TARGET_BITS + 1
+                                + PARTITIONS * (1 + TARGET_BITS);
 
   // reset synchronizers
   // Each raw reset is synchronized in its own domain and in the other one, so either reset clears
@@ -126,9 +127,8 @@ module mlse_bank
   logic [THRESHOLDS*POWER_BITS-1:0] host_thresholds;
   logic [BINS*TARGET_BITS-1:0]      host_bin_targets;
   logic                             host_final;
-  logic                             host_target_write;
-  logic [2:0]                       host_target_subcarrier;
-  logic [TARGET_BITS-1:0]           host_target_value;
+  logic [PARTITIONS-1:0]            host_target_write;
+  logic [PARTITIONS*TARGET_BITS-1:0] host_target_values;
   logic                             status_take;
   logic                             status_strobe;
   logic [STATUS_BITS-TABLE_BITS-1:0] status_captured;
@@ -161,8 +161,7 @@ module mlse_bank
     .config_bin_targets       (host_bin_targets),
     .config_final             (host_final),
     .config_target_write      (host_target_write),
-    .config_target_subcarrier (host_target_subcarrier),
-    .config_target_value      (host_target_value),
+    .config_target_values     (host_target_values),
     .status_take              (status_take),
     .status_strobe            (status_strobe),
     .status_overflow          (status_overflow),
@@ -179,9 +178,8 @@ module mlse_bank
   logic [THRESHOLDS*POWER_BITS-1:0] config_thresholds;
   logic [BINS*TARGET_BITS-1:0]      config_bin_targets;
   logic                             config_final;
-  logic                             config_target_write;
-  logic [2:0]                       config_target_subcarrier;
-  logic [TARGET_BITS-1:0]           config_target_value;
+  logic [PARTITIONS-1:0]            config_target_write;
+  logic [PARTITIONS*TARGET_BITS-1:0] config_target_values;
 
   mlse_handshake #(
     .WIDTH (CONFIG_BITS)
@@ -189,7 +187,7 @@ module mlse_bank
     .send_clk       (hclk),
     .send_rst_n     (fabric_link_rst_n),
     .send_launch    (config_launch),
-    .send_data      ({host_target_value, host_target_subcarrier, host_target_write, host_final,
+    .send_data      ({host_target_values, host_target_write, host_final,
                       host_bin_targets, host_thresholds, host_enable}),
     .send_busy      (config_busy),
     .receive_clk    (clk),
@@ -201,7 +199,7 @@ module mlse_bank
     .receive_strobe (config_strobe)
   );
 
-  assign {config_target_value, config_target_subcarrier, config_target_write, config_final,
+  assign {config_target_values, config_target_write, config_final,
           config_bin_targets, config_thresholds, config_enable} = config_captured;
 
   // core control
@@ -276,9 +274,8 @@ module mlse_bank
     .est_power            (est_power),
     .thresholds           (config_thresholds),
     .bin_targets          (config_bin_targets),
-    .host_write           (config_strobe & config_target_write),
-    .host_subcarrier      (config_target_subcarrier),
-    .host_target          (config_target_value),
+    .host_write           (config_strobe ? config_target_write : '0),
+    .host_targets         (config_target_values),
     .table_entries        (table_entries),
     .broadcast_valid      (head_valid),
     .broadcast_subcarrier (head_subcarrier),

@@ -6,7 +6,7 @@
 // After either reset the whole set is sent with the enables cleared and then with the real ones.
 // While the core is in reset nothing crosses, so writes end at once and the reload carries them. The
 // TARGET_P writes of a core reset are kept in the fabric's copy of the target table, which takes no status
-// meanwhile, and the reload carries them one a transfer, the last with the enables.
+// meanwhile, and each transfer of the reload carries all of them.
 module mlse_register_file
   import mlse_pkg::*;
 (
@@ -36,9 +36,8 @@ module mlse_register_file
   output logic [THRESHOLDS*POWER_BITS-1:0]    config_thresholds,
   output logic [BINS*TARGET_BITS-1:0]         config_bin_targets,
   output logic                                config_final,
-  output logic                                config_target_write,
-  output logic [2:0]                          config_target_subcarrier,
-  output logic [TARGET_BITS-1:0]              config_target_value,
+  output logic [PARTITIONS-1:0]               config_target_write,
+  output logic [PARTITIONS*TARGET_BITS-1:0]   config_target_values,
 
   // status transfer
   input  logic                                status_take,
@@ -184,13 +183,8 @@ module mlse_register_file
   logic [PARTITIONS-1:0]  table_valid_q;
   logic [TARGET_BITS-1:0] table_target_q [PARTITIONS];
   logic [PARTITIONS-1:0]  held_q;
-  logic [PARTITIONS-1:0]  sent_q;
-  logic [PARTITIONS-1:0]  held_waiting;
-  logic                   single_sent_q;
-  logic                   single_waiting;
   logic                   table_capture;
   logic                   table_captured_q;
-  logic [2:0]             held_pick;
 
   assign table_capture = status_take & ~(|held_q);
 
@@ -210,48 +204,14 @@ module mlse_register_file
     table_captured_q <= table_capture;
   end
 
-  // Writes not yet carried by this reload. A held write stays until the reload is done, so that a core
-  // reset in mid reload sends it again, and the copy of the table takes no status meanwhile.
-  assign held_waiting = held_q & ~sent_q;
-  assign single_waiting = target_write_q & ~single_sent_q;
-
-  always_comb begin
-    held_pick = '0;
-    for (int p = PARTITIONS - 1; p >= 0; p--) begin
-      if (held_waiting[p]) begin
-        held_pick = 3'(p);
-      end
-    end
-  end
-
   // configuration transfers
   logic pending_q;
   logic in_flight_q;
   logic final_q;
   logic launch;
-  logic carried;
-
-  logic [PARTITIONS-1:0] held_left;
 
   assign config_idle = ~pending_q & ~in_flight_q & ~(|held_q);
-  assign held_left = single_waiting ? held_waiting : held_waiting & ~(PARTITIONS'(1) << held_pick);
   assign launch = pending_q & ~in_flight_q & ~config_busy;
-
-  // Once the core's end of the crossing is reset, a few clk edges after rst_n falls, the request end can
-  // see a transfer end that never reached the table. core_reset_n is low by then, so no target write is
-  // taken as carried for it.
-  assign carried = core_reset_n & in_flight_q & ~config_busy;
-
-  always_ff @(posedge hclk) begin
-    if (!link_rst_n_q || (carried && final_q)) begin
-      sent_q <= '0;
-      single_sent_q <= 1'b0;
-    end else if (carried && single_waiting) begin
-      single_sent_q <= 1'b1;
-    end else if (carried) begin
-      sent_q <= sent_q | held_waiting & (PARTITIONS'(1) << held_pick);
-    end
-  end
 
   always_ff @(posedge hclk) begin
     if (!link_rst_n_q) begin
@@ -265,7 +225,7 @@ module mlse_register_file
       end else if (in_flight_q && !config_busy) begin
         in_flight_q <= 1'b0;
         if (!final_q) begin
-          final_q <= (held_left & (held_left - 1'b1)) == '0;
+          final_q <= 1'b1;
           pending_q <= 1'b1;
         end
       end
@@ -275,14 +235,39 @@ module mlse_register_file
     end
   end
 
-  // A target write stays until the last transfer of the reload that carried it has ended outside a core
-  // reset, so one caught crossing by a reset goes again after it. The write taken before the reset goes first.
+  // Release of the target writes
+  // A final transfer that ends is not proof that its writes stay in the table: the core may already be in
+  // reset, which this side sees up to three hclk edges late, and then empties the table. The held writes and
+  // the last one taken outside a reset are kept for three more cycles with core_reset_n high, which covers
+  // any reset that began before est_ready rose, and a reset meanwhile sends them again.
+  logic       sent_q;
+  logic [1:0] settle_q;
+  logic       release_writes;
+
+  always_ff @(posedge hclk) begin
+    if (!link_rst_n_q || (write_enable && is_target)) begin
+      sent_q <= 1'b0;
+    end else if (in_flight_q && !config_busy && final_q) begin
+      sent_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!sent_q || !core_reset_n) begin
+      settle_q <= 2'd0;
+    end else if (settle_q != 2'd3) begin
+      settle_q <= settle_q + 2'd1;
+    end
+  end
+
+  assign release_writes = sent_q & core_reset_n & (settle_q == 2'd2);
+
   always_ff @(posedge hclk) begin
     if (!regs_rst_n_q) begin
       target_write_q <= 1'b0;
     end else if (write_enable && is_target && link_rst_n_q) begin
       target_write_q <= 1'b1;
-    end else if (carried && final_q) begin
+    end else if (release_writes) begin
       target_write_q <= 1'b0;
     end
   end
@@ -293,23 +278,28 @@ module mlse_register_file
         held_q[p] <= 1'b0;
       end else if (write_enable && is_target && !link_rst_n_q && index_q[2:0] == 3'(p)) begin
         held_q[p] <= 1'b1;
-      end else if (carried && final_q) begin
+      end else if (release_writes) begin
         held_q[p] <= 1'b0;
       end
+    end
+  end
+
+  // Every transfer of a reload carries all held writes at once, and the last write taken outside a reset
+  // until a final transfer has carried it. A held write wins over that one for the same entry.
+  logic single_waiting;
+
+  assign single_waiting = target_write_q & ~sent_q;
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      config_target_write[p] = held_q[p] | (single_waiting & (target_subcarrier_q == 3'(p)));
+      config_target_values[p*TARGET_BITS +: TARGET_BITS] = held_q[p] ? table_target_q[p] : target_value_q;
     end
   end
 
   assign config_launch = launch;
   assign config_enable = enable_q;
   assign config_final = final_q;
-  // Without a held write to carry, the fields come from the registers of the last write, which stay
-  // stable while a transfer is open.
-  logic carry_held;
-
-  assign carry_held = ~single_waiting & (|held_waiting);
-  assign config_target_write = single_waiting | (|held_waiting);
-  assign config_target_subcarrier = carry_held ? held_pick : target_subcarrier_q;
-  assign config_target_value = carry_held ? table_target_q[held_pick] : target_value_q;
 
   for (genvar k = 0; k < THRESHOLDS; k++) begin : pack_threshold
     assign config_thresholds[k*POWER_BITS +: POWER_BITS] = threshold_q[k];

@@ -24,9 +24,8 @@ module mlse_target_unit
   // configuration
   input  logic [THRESHOLDS*POWER_BITS-1:0] thresholds,
   input  logic [BINS*TARGET_BITS-1:0]      bin_targets,
-  input  logic                             host_write,
-  input  logic [2:0]                       host_subcarrier,
-  input  logic [TARGET_BITS-1:0]           host_target,
+  input  logic [PARTITIONS-1:0]            host_write,
+  input  logic [PARTITIONS*TARGET_BITS-1:0] host_targets,
 
   output logic [TABLE_BITS-1:0]            table_entries,
   output logic                             broadcast_valid,
@@ -118,7 +117,7 @@ module mlse_target_unit
 
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      host_hit[p] = host_write && (host_subcarrier == 3'(p));
+      host_hit[p] = host_write[p];
       estimate_hit[p] = lookup_valid_q && (lookup_subcarrier_q == 3'(p));
     end
     written = host_hit | estimate_hit;
@@ -139,7 +138,7 @@ module mlse_target_unit
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
       if (host_hit[p]) begin
-        table_target_q[p] <= host_target;
+        table_target_q[p] <= host_targets[p*TARGET_BITS +: TARGET_BITS];
       end else if (estimate_hit[p]) begin
         table_target_q[p] <= lookup_target_q;
       end
