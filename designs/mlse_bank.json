@@ -69,9 +69,9 @@
       "+test=workload",
       "+test=capacity",
       "+test=power_up+registers",
-      "+test=reset_core+reset_entry+reset_target_edge",
+      "+test=reset_core+reset_entry+reset_target_edge+reset_edge_late",
       "+test=reset_fabric+reset_twice+reset_twice_late",
-      "+test=reset_both",
+      "+test=reset_both+reset_crossed",
       "+test=reset_sweep+reset_write+reset_targets+reset_reload_time",
       "+test=disable",
       "+test=target_change+broadcast",

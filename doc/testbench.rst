@@ -118,6 +118,13 @@ reset_fabric      fabric reset in mid-traffic twice, the first access   register
 reset_both        both resets with an estimate held and ENABLE written  as a core reset then a fabric reset; samples that
                   in the first cycle; subcarrier 7 disabled in          reach a partition in its first cycle out of reset
                   mid-burst and enabled into a running stream           are kept
+reset_crossed     a TARGET write with the bank idle, then a core reset  ``est_ready`` within 64 cycles of the reset's end,
+                  of the minimum length falling 10 to 24 ns after the   the other entries 0, and where the reset fell more
+                  write's data phase ended, in steps of 0.5 ns from     than 16 cycles after the data phase, the entry 0
+                  eight starts within the joint period of the clocks,   at the first read after STATUS shows ready and 74
+                  the odd ones 0.25 ns later, with nothing else written cycles later. After an earlier fall the entry may
+                  (run ``reset_both+reset_crossed``)                    be kept or emptied, the same at both reads, and
+                                                                        both outcomes are counted and printed
 reset_sweep       each reset kind at each of 24 core cycles of a        registers, STATUS and binning after each reset
                   configuration transfer
 disable           subcarriers disabled after given beats, new targets   no beat after the disable, no beat repeated,
@@ -135,18 +142,31 @@ power_up          both resets at their minimum from power-up, TARGET_0  no beat 
                   eight, then real streams (run ``power_up+registers``)
 reset_entry       ``rst_n`` falling 0.383 ns and then 1/12 to 11/12 of  ``est_ready`` low 1 ps after the fall, the
                   a period before an edge, with an estimate held valid  estimate not taken in the reset and in the table
-                  from that edge (run                                   after the reload with [31] set
-                  ``reset_core+reset_entry+reset_target_edge``)
+                  from that edge (the run that chains ``reset_core``,   after the reload with [31] set
+                  ``reset_entry``, ``reset_target_edge`` and
+                  ``reset_edge_late``)
 reset_target_edge 40-cycle core resets with ``rst_n`` falling 0.04 to   the address phase at the intended edge, at most 2
                   3.94 ns after an ``hclk`` edge, at 7 points 0.65 ns   wait states (the largest printed), the entry valid
                   apart, each with one TARGET write whose address phase with its value after the reload and 74 cycles
                   is taken at the 1st, 2nd or 3rd ``hclk`` edge after   later, no other entry valid
-                  the fall (run
-                  ``reset_core+reset_entry+reset_target_edge``)
+                  the fall (the run that chains ``reset_core``,
+                  ``reset_entry``, ``reset_target_edge`` and
+                  ``reset_edge_late``)
+reset_edge_late   a core reset of the minimum length falling 0.3 to 3.7 ``est_ready`` low when the second reset falls and
+                  ns before the address phase of a TARGET write or 0.3  high within 64 cycles of its end, both entries
+                  to 0.8 ns after it, then a second one falling 0.1 to  with their values and the others 0 at the reads
+                  3.85 cycles before ``est_ready`` would rise, at every after STATUS shows ready, each address phase at
+                  whole cycle and four points within one, with a write  its intended edge, the first write ended by the
+                  of another entry whose address phase is taken at its  fourth ``hclk`` edge of its reset and the second
+                  1st, 2nd or 3rd ``hclk`` edge, in eight variants with within 16 wait states (the largest printed), every
+                  other entries and starts within the joint period of   one of the 384 cases run and the failing ones
+                  the clocks, each run first without the second reset   counted, the first reference unmoved after the
+                  to time the rise (run chained as for ``reset_entry``) sweep
 reset_write       an 800-cycle core reset with writes of THRESHOLD_0,   no wait state in the reset, each value read back
                   BIN_TARGET_1 and ENABLE 60 cycles in, and a 400-cycle at once and in use after the reload, reload waits
                   one with a TARGET_5 write (run                        of 16 ``hclk`` at most, ``est_ready`` within 64
-                  ``reset_sweep+reset_write+reset_targets``)            cycles of the reset's end
+                  ``reset_sweep+reset_write+reset_targets+              cycles of the reset's end
+                  reset_reload_time``)
 reset_targets     core resets of 530 and 820 cycles in mid-traffic,     no wait state in the reset, each entry written in
                   each with a TARGET write 60 cycles in and a second 5  the reset valid with its last value after the
                   or 40 cycles after it, a 670-cycle one with writes of reload and the others 0, ``est_ready`` within 64
@@ -164,12 +184,18 @@ reset_targets     core resets of 530 and 820 cycles in mid-traffic,     no wait 
 reset_reload_time core resets of 200 to 400 cycles with three, five or  no wait state in the reset, ``est_ready`` within
                   eight TARGET writes 40 cycles in, then a THRESHOLD    64 cycles of the reset's end and the THRESHOLD
                   write of its own value issued at the 1st to 6th       write within 16 wait states (the largest of each
-                  falling ``hclk`` edge after the reset's end, and      printed), the entries without an estimate with
-                  estimates for one to three of the written subcarriers their values at the first reads after STATUS shows
-                  held from inside the reset, with bin targets unlike   ready, the estimates taken at the first edges with
-                  the written values (the run that chains               ``est_ready`` high and their bin targets read back
-                  ``reset_sweep``, ``reset_write``, ``reset_targets``   after the status refresh, the other written
-                  and ``reset_reload_time``)                            entries with their values, the rest 0
+                  falling ``hclk`` edge after the reset's end, and      printed), STATUS ready at the read whose data
+                  estimates for one to three of the written subcarriers phase ends at the first ``hclk`` edge at or after
+                  held from inside the reset, with bin targets unlike   48 cycles from the rise of ``est_ready`` (the
+                  the written values, and STATUS polled every two       earliest read of ready printed), each estimated
+                  ``hclk`` cycles from the THRESHOLD write on (the run  entry with its bin target at the reads that follow
+                  that chains ``reset_sweep``, ``reset_write``,         it back to back, at least 48 cycles after the
+                  ``reset_targets`` and ``reset_reload_time``)          estimate, the estimates taken at the first edges
+                                                                        with ``est_ready`` high, the entries without an
+                                                                        estimate with their values at the first reads
+                                                                        after STATUS shows ready, and after the status
+                                                                        refresh the other written entries with their
+                                                                        values, the rest 0
 broadcast         an estimate at every edge for seven subcarriers, each the eighth starts with its kept target within
                   changing its entry; the eighth enabled with a kept    48 + 48 cycles (STATUS), and a pass that starts
                   target (case A) or written twelve times while it runs 16 + 24 cycles after a write uses it; a
@@ -202,9 +228,10 @@ simulator's two-state mode from that state, which the bench sets through the RTL
 forbids a bench that reaches inside ``dut``), and then from random two-state starts at eight fixed seeds, together
 with the reset check.
 
-All twelve runs take about 6 s together in sign-off's simulator at either grade, against a budget of 40 s.
+All twelve runs take about 6 s together in sign-off's simulator at either grade (5.8 to 6.8 s in two timings of
+each), and none takes more than 1.3 s, against a budget of 40 s a run.
 
-Four of the checks depend on exact timing, and the bench derives that timing from what it sees at the ports:
+Six of the checks depend on exact timing, and the bench derives that timing from what it sees at the ports:
 
 * In ``reset_fabric`` the TARGET write's data phase ends at an ``hclk`` edge and ``hresetn`` falls at the next
   falling edge. The write would need one more ``hclk`` edge to launch and about four core cycles to cross, while
@@ -234,6 +261,23 @@ Four of the checks depend on exact timing, and the bench derives that timing fro
   at the first falling ``clk`` edge from 0.1 ns after a rising ``hclk`` edge, which is before the next falling
   ``hclk`` edge, where the master puts out the address, so the address phase is taken at the first rising
   ``hclk`` edge after the fall.
+* The second reset of ``reset_twice_late`` must fall in the last cycles before ``est_ready`` would rise. Each
+  variant therefore runs first without it to time the rise, and each case repeats the variant a whole number of
+  joint periods of the two clocks later (500 ``clk`` cycles at 850 MHz, 1,000 at 950 MHz), where the same start
+  gives the same reload. Whether the acknowledge of the reload's last transfer arrives before the fabric sees
+  the second reset depends on where the first reset falls in that period. At 850 MHz the register file before
+  the mend of this test lost entries only for starts at cycles 286 to 288 of the 500 (a scan of all 500 starts),
+  so the variants are shifted to put one of them there (``ORIGIN_SHIFT``). That window moves if the reload's
+  timing changes. At 950 MHz most starts lost entries.
+* ``reset_edge_late`` times its second reset the same way. Its first write is taken in the first ``hclk``
+  cycles of a core reset, before the register file sees the reset, and the second write must be taken in the
+  one cycle in which the register file has seen the reload's last transfer end but not yet the second reset.
+  Without metastability that cycle exists only at some phases of the clocks, which the variants spread over
+  their joint period. On the register file before its mend the test failed 46 of its 384 cases at 950 MHz and
+  none at 850 MHz, where the clock ratio fixes the reload's phase.
+* ``reset_crossed`` counts a write as crossed when the reset falls more than 16 cycles, the interface's bound
+  for a write to reach the table, after its data phase. A write that crossed sooner and came back after an
+  earlier fall would not be caught.
 
 Mutants
 -------
