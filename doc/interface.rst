@@ -156,9 +156,7 @@ as ``est_ready`` does. ``STATUS.overflow[P]`` is set when subcarrier P had to dr
 was full, which can only happen outside the input contract. A write of ``TARGET_P`` sets the core's table entry for
 P and makes it valid. A read of ``TARGET_P`` returns the core's table entry for P as last reported through the
 status crossing, which refreshes about every 20 core cycles. After either reset, ``STATUS.active``,
-``STATUS.ready`` and the ``TARGET_P`` reads return 0 until the first status transfer has arrived, and after a
-core reset with ``TARGET_P`` writes in it the register file takes status transfers again only once it has let
-these entries go (see below).
+``STATUS.ready`` and the ``TARGET_P`` reads return 0 until the first status transfer has arrived.
 ``STATUS.overflow`` is cleared only by a fabric reset or a write of 1, so it keeps its value through a core reset.
 An overflow that arrives in the same cycle as a write of 1 to clear its bit wins, so the bit stays set.
 
@@ -166,17 +164,17 @@ Writes reach the core through a handshake. A word write to ``ENABLE``, ``THRESHO
 ``TARGET_P`` waits while the previous such write, or the reload after a reset, is still crossing, at most 16
 ``hclk`` cycles. While the core is in reset nothing crosses, and such a write ends without wait states. One whose
 data phase is open in the first ``hclk`` cycles after ``rst_n`` falls, waiting for a transfer, ends by the fourth
-``hclk`` edge after the fall. The register reads its new value at once, and the reload after the reset carries it
-to the core. This holds for ``TARGET_P`` too. Each transfer of the reload carries the last value written to every
-entry while the core was in reset, so the reload takes its two transfers whatever the number of entries, and
-every such entry is in the table when ``est_ready`` rises. An estimate taken after that wins over it. A core reset
-that begins before the reload is done starts it again, with all of these entries. The register file keeps them
-until it is sure that no such reset began, so a core reset that begins in the first 6 ``hclk`` cycles after
+``hclk`` edge after the fall, or the fifth when the register file's synchronizer of ``rst_n`` resolves a cycle
+late. The register reads its new value at once, and the reload after the reset carries it to the core. The
+reload also carries the ``TARGET_P`` entries written while the core was in reset, the last value of each. Each
+transfer of the reload carries all of them, so the reload takes its two transfers whatever their number, and
+every such entry is in the table when ``est_ready`` rises. An estimate taken after that wins over it. A core
+reset that begins before the reload is done starts it again, with all of these entries. The register file keeps
+them until it is sure that no such reset began, so a core reset that begins in the first 6 ``hclk`` cycles after
 ``est_ready`` has risen may also start the reload again with them. A later core reset empties the table, as any
-core reset does. A ``TARGET_P`` write whose data phase ended before ``rst_n`` fell, and that is still crossing or
-reached the table at most 6 ``hclk`` cycles before the fall, is then either carried by the reload or lost with the
-table, and which of the two is free. Any other write ends without wait states. Reads never wait, except while the
-register file leaves reset.
+core reset does. A ``TARGET_P`` write whose data phase ended before ``rst_n`` fell and that is still crossing
+then either reaches the table before the reset empties it or is carried by the reload, and which of the two is
+free. Any other write ends without wait states. Reads never wait, except while the register file leaves reset.
 
 Latencies
 ~~~~~~~~~

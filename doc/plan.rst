@@ -138,11 +138,13 @@ reset. The unit broadcasts every change down the broadcast pipeline and otherwis
 one a cycle. A partition drops its samples until it has received a target, and each pass takes the newest target
 that arrived before it started. So a target written while a subcarrier is disabled, or before the enables of a
 reload, is in effect when the subcarrier starts. A ``TARGET_P`` write made while the core is in reset waits in
-the register file's copy of the table, which takes no status meanwhile. Each transfer of the reload carries all
-such writes at once, as a write mask and eight targets beside the rest of the configuration, so the reload keeps
-its two transfers. The register file lets them go three ``hclk`` cycles after the reload's last transfer has
-ended with the core out of reset. The core's reset reaches the register file through a two-stage synchronizer,
-so a reset that began before ``est_ready`` rose is seen by then and the next reload carries them again.
+a register of its own entry in the register file. Each transfer of the reload carries all such writes at once,
+as a write mask and eight targets beside the rest of the configuration, so the reload keeps its two transfers.
+The register file lets them go three ``hclk`` cycles after the reload's last transfer has ended with the core
+out of reset. The core's reset reaches the register file through a two-stage synchronizer, so a reset that began
+before ``est_ready`` rose is seen by then, and the next reload carries them again. The acknowledge of that
+transfer toggles two ``clk`` edges before ``est_ready`` rises and takes at least two ``hclk`` edges to be seen,
+while the reset takes at most three, so three cycles leave one ``hclk`` period to spare.
 
 Sizing
 ------

@@ -5,8 +5,8 @@
 // pending or in flight, which keeps the register file stable as the held data of the crossing.
 // After either reset the whole set is sent with the enables cleared and then with the real ones.
 // While the core is in reset nothing crosses, so writes end at once and the reload carries them. The
-// TARGET_P writes of a core reset are kept in the fabric's copy of the target table, which takes no status
-// meanwhile, and each transfer of the reload carries all of them.
+// TARGET_P writes of a core reset are kept beside the copy of the target table, and each transfer of the
+// reload carries all of them.
 module mlse_register_file
   import mlse_pkg::*;
 (
@@ -119,7 +119,7 @@ module mlse_register_file
 
   assign leaving_reset = phase_q & ~regs_rst_n_q & (reset_wait_q != 2'd3);
   assign config_wait = phase_q & write_q & word_q & is_config & regs_rst_n_q & reset_n & link_rst_n_q
-                       & ~config_idle;
+                       & (~config_idle | is_target & target_write_q);
   assign served = phase_q & regs_rst_n_q & reset_n & ~config_wait;
   assign write_enable = served & write_q & word_q;
 
@@ -179,21 +179,14 @@ module mlse_register_file
     end
   end
 
-  // table as last reported, and the target writes of a core reset
+  // table as last reported
   logic [PARTITIONS-1:0]  table_valid_q;
   logic [TARGET_BITS-1:0] table_target_q [PARTITIONS];
-  logic [PARTITIONS-1:0]  held_q;
-  logic                   table_capture;
   logic                   table_captured_q;
 
-  assign table_capture = status_take & ~(|held_q);
-
   always_ff @(posedge hclk) begin
-    for (int p = 0; p < PARTITIONS; p++) begin
-      // A transfer taken in the cycle after the link reset falls must not overwrite a write.
-      if (write_enable && is_target && !link_rst_n_q && index_q[2:0] == 3'(p)) begin
-        table_target_q[p] <= write_target;
-      end else if (table_capture) begin
+    if (status_take) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
         table_valid_q[p] <= status_table[p*(TARGET_BITS+1) + TARGET_BITS];
         table_target_q[p] <= status_table[p*(TARGET_BITS+1) +: TARGET_BITS];
       end
@@ -201,7 +194,19 @@ module mlse_register_file
   end
 
   always_ff @(posedge hclk) begin
-    table_captured_q <= table_capture;
+    table_captured_q <= status_take;
+  end
+
+  // target writes of a core reset
+  logic [PARTITIONS-1:0]  held_q;
+  logic [TARGET_BITS-1:0] held_target_q [PARTITIONS];
+
+  always_ff @(posedge hclk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (write_enable && is_target && !link_rst_n_q && index_q[2:0] == 3'(p)) begin
+        held_target_q[p] <= write_target;
+      end
+    end
   end
 
   // configuration transfers
@@ -236,13 +241,23 @@ module mlse_register_file
   end
 
   // Release of the target writes
-  // A final transfer that ends is not proof that its writes stay in the table: the core may already be in
-  // reset, which this side sees up to three hclk edges late, and then empties the table. The held writes and
-  // the last one taken outside a reset are kept for three more cycles with core_reset_n high, which covers
-  // any reset that began before est_ready rose, and a reset meanwhile sends them again.
+  // The end of a reload's final transfer is not proof that its writes stay in the table: the core may
+  // already be in reset, which this side sees up to three hclk edges late, and then empties the table.
+  // After a reload the writes are kept for three more cycles with core_reset_n high, which covers any
+  // reset that began before est_ready rose, and a reset meanwhile sends them again. A write outside a
+  // reload is let go once its transfer has ended.
+  logic       reload_q;
   logic       sent_q;
   logic [1:0] settle_q;
   logic       release_writes;
+
+  always_ff @(posedge hclk) begin
+    if (!link_rst_n_q) begin
+      reload_q <= 1'b1;
+    end else if (release_writes) begin
+      reload_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (!link_rst_n_q || (write_enable && is_target)) begin
@@ -260,7 +275,7 @@ module mlse_register_file
     end
   end
 
-  assign release_writes = sent_q & core_reset_n & (settle_q == 2'd2);
+  assign release_writes = sent_q & core_reset_n & (~reload_q | settle_q == 2'd2);
 
   always_ff @(posedge hclk) begin
     if (!regs_rst_n_q) begin
@@ -293,7 +308,7 @@ module mlse_register_file
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       config_target_write[p] = held_q[p] | (single_waiting & (target_subcarrier_q == 3'(p)));
-      config_target_values[p*TARGET_BITS +: TARGET_BITS] = held_q[p] ? table_target_q[p] : target_value_q;
+      config_target_values[p*TARGET_BITS +: TARGET_BITS] = held_q[p] ? held_target_q[p] : target_value_q;
     end
   end
 

@@ -110,7 +110,7 @@ reason = "request and acknowledge toggles of the two handshakes, each through a 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_file.enable_q", "u_register_file.threshold_q*", "u_register_file.bin_target_q*", "u_register_file.final_q", "u_register_file.target_write_q", "u_register_file.target_subcarrier_q", "u_register_file.target_value_q", "u_register_file.held_q", "u_register_file.sent_q", "u_register_file.table_target_q*"]
+from = ["u_register_file.enable_q", "u_register_file.threshold_q*", "u_register_file.bin_target_q*", "u_register_file.final_q", "u_register_file.target_write_q", "u_register_file.target_subcarrier_q", "u_register_file.target_value_q", "u_register_file.held_q", "u_register_file.sent_q", "u_register_file.held_target_q*"]
 to = ["u_config_crossing.data_q"]
 reason = "configuration held stable by the register file until acknowledged, captured when the synchronized request arrives"
 
