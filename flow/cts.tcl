@@ -156,6 +156,30 @@ global_connect
 # Every switching port gets a buffer of its own.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# buffer_ports leaves out constant outputs (the ID code's zero bits of hrdata),
+# whose drivers are synthesis's own weak buffers wherever placement put them.
+# Sign-off judges their slew all the same, and a hold cell 60 um from its pin
+# came out 19 ps over the limit, so a level that asks for it moves each such
+# driver beside its pin and gives it the port buffer's master.
+if {[info exists constant_port_drivers] && $constant_port_drivers} {
+  set port_master [[ord::get_db] findMaster $port_buffer]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match output* [$inst getName]]} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found} continue
+    $inst swapMaster $port_master
+    $inst setLocation $pin_x $pin_y
+    incr moved
+  }
+  puts "constant outputs: $moved drivers moved beside their pins as $port_buffer"
+}
+
 # Port budgets follow the tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints

@@ -629,8 +629,22 @@ if {![dict size $through]} {
 
     foreach chain $chains order $orders {
       lassign $chain scan_out driver
-      set head [lrange $spare 0 [expr {$west_head_flops - 1}]]
-      set spare [lrange $spare $west_head_flops end]
+      # Without a flop on the way out, the last head flop feeds the scan
+      # input, and like an approach it must not drive the partition as well.
+      set head {}
+      while {[llength $head] < $west_head_flops} {
+        set index 0
+        if {![llength [dict get $outbound $scan_out]] && [llength $head] == $west_head_flops - 1} {
+          while {$index < [llength $spare] && [drives $partition [lindex $spare $index]]} {
+            incr index
+          }
+        }
+        if {$index >= [llength $spare]} {
+          error "scan: no west block flop that leaves $name alone to head its chain"
+        }
+        lappend head [lindex $spare $index]
+        set spare [lreplace $spare $index $index]
+      }
       set tail [lrange $spare 0 [expr {$west_tail_flops - 1}]]
       set spare [lrange $spare $west_tail_flops end]
 

@@ -124,6 +124,7 @@ set scan_enable_fanout_limit 64
 # Their nets are repaired for slew and load with the case analysis lifted.
 set case_ports {scan_en test_mode}
 set port_buffer BUFx2_ASAP7_75t_L
+set constant_port_drivers 1
 
 # Limit repair
 # From the clock tree on, the router's repair also buffers nets into and over the partitions against
