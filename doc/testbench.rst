@@ -122,9 +122,15 @@ reset_crossed     a TARGET write with the bank idle, then a core reset  ``est_re
                   of the minimum length falling 10 to 24 ns after the   the other entries 0, and where the reset fell more
                   write's data phase ended, in steps of 0.5 ns from     than 16 cycles after the data phase, the entry 0
                   eight starts within the joint period of the clocks,   at the first read after STATUS shows ready and 74
-                  the odd ones 0.25 ns later, with nothing else written cycles later. After an earlier fall the entry may
-                  (run ``reset_both+reset_crossed``)                    be kept or emptied, the same at both reads, and
-                                                                        both outcomes are counted and printed
+                  the odd ones 0.25 ns later, with nothing else         cycles later. After an earlier fall the entry may
+                  written. Then, at the same starts, a core reset of    be kept or emptied, the same at both reads, and
+                  the minimum length with no write in it and a TARGET   both outcomes are counted and printed. The write
+                  write issued at the 5th or 8th falling ``hclk`` edge  in the reload ends within 16 wait states, and the
+                  after its end, inside the reload, or at the 1st to    crossed writes whose entry came back are printed
+                  6th falling ``hclk`` edge once ``est_ready`` is high, for each point
+                  each followed by a core reset at the same 29 steps
+                  after its data phase, spread over the starts (run
+                  ``reset_both+reset_crossed``)
 reset_sweep       each reset kind at each of 24 core cycles of a        registers, STATUS and binning after each reset
                   configuration transfer
 disable           subcarriers disabled after given beats, new targets   no beat after the disable, no beat repeated,
@@ -228,8 +234,10 @@ simulator's two-state mode from that state, which the bench sets through the RTL
 forbids a bench that reaches inside ``dut``), and then from random two-state starts at eight fixed seeds, together
 with the reset check.
 
-All twelve runs take about 6 s together in sign-off's simulator at either grade (5.8 to 6.8 s in two timings of
-each), and none takes more than 1.3 s, against a budget of 40 s a run.
+All twelve runs take 6 to 8 s together in sign-off's simulator at either grade, and none takes more than 1.8 s,
+against a budget of 40 s a run. The bench's own limit of 200 us of simulated time, there for a stopped clock, is
+close for two runs: ``reset_both+reset_crossed`` reaches about 165 us at 950 MHz and the run that chains
+``reset_edge_late`` about 124 us.
 
 Six of the checks depend on exact timing, and the bench derives that timing from what it sees at the ports:
 
@@ -277,7 +285,10 @@ Six of the checks depend on exact timing, and the bench derives that timing from
   none at 850 MHz, where the clock ratio fixes the reload's phase.
 * ``reset_crossed`` counts a write as crossed when the reset falls more than 16 cycles, the interface's bound
   for a write to reach the table, after its data phase. A write that crossed sooner and came back after an
-  earlier fall would not be caught.
+  earlier fall would not be caught. Its second group issues the write from the 5th or 8th falling ``hclk``
+  edge after a core reset without writes ends, or from the 1st to 6th falling edge after ``est_ready`` is
+  first seen high, so those points move by up to an ``hclk`` period between starts. On the register file of
+  a978487 crossed writes came back at the two reload points and the first three after ``est_ready``.
 
 Mutants
 -------
