@@ -251,10 +251,12 @@ module mlse_register_file
   logic [1:0] settle_q;
   logic       release_writes;
 
+  // A TARGET write taken with the link up waits for every write that a reload carried, so it starts a
+  // write of its own outside the reload.
   always_ff @(posedge hclk) begin
     if (!link_rst_n_q) begin
       reload_q <= 1'b1;
-    end else if (release_writes) begin
+    end else if (release_writes || (write_enable && is_target)) begin
       reload_q <= 1'b0;
     end
   end
