@@ -158,8 +158,8 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # buffer_ports leaves out constant outputs (the ID code's zero bits of hrdata),
 # whose drivers are synthesis's own weak buffers wherever placement put them.
-# Sign-off judges their slew all the same, and a hold cell 60 um from its pin
-# came out 19 ps over the limit, so a level that asks for it moves each such
+# Sign-off judges their slew all the same, and of such hold cells about 90 um from their pins
+# one came out 19 ps over the limit, so a level that asks for it moves each such
 # driver beside its pin and gives it the port buffer's master.
 if {[info exists constant_port_drivers] && $constant_port_drivers} {
   set port_master [[ord::get_db] findMaster $port_buffer]
