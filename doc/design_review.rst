@@ -276,3 +276,85 @@ resets and writes at both grades. It showed three faults.
      - the review's own case (reads after a fabric reset alone); no test of the project's testbench reads
        ``TARGET_P`` before that reload is done
 
+
+Review of the reload mend
+-------------------------
+
+Each transfer of the reload now carries every held ``TARGET_P`` write, and the held writes stay three ``hclk``
+cycles after the reload's final transfer. The review read the register file of 4163ed8 against the interface
+description and ran a scratch testbench of its own in the four-state simulator, with a table model, a read-age
+checker and synchronizers that may resolve an edge late (within 0.3 ns of the edge, and in a bound model any
+change): directed sweeps of each window and random runs of mixed resets, writes and estimates at both grades.
+It was run again on a978487, with 2,820 random runs of 8,000 episodes, and found U1 and U3 mended and the
+rest as listed. The last change, that a write taken with the link up ends the reload (U2), was checked by the
+project's testbench alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A ``TARGET_P`` write whose data phase ends in the first ``hclk`` cycles of a core reset, before the
+       register file sees it, lives in the one slot for the last write taken outside a reset. With a second
+       reset at the end of the reload, a write of another entry was taken in the one cycle between the
+       register file seeing the reload's end and seeing the reset, and replaced it. 56 of 972 trials at
+       950 MHz lost the first entry, also on a1833c5.
+     - major
+     - A ``TARGET_P`` write waits until the last one is let go, so the second becomes a held write.
+     - test ``reset_edge_late`` (fails at 950 MHz only without metastability)
+   * - U2
+     - Every write outside a reset was kept three cycles after its transfer, so a core reset up to 24 ns after
+       its data phase carried it again after it had crossed. Then a write taken just after a reload with no
+       entries kept the reload's three cycles.
+     - minor
+     - The three cycles follow only a reload's own writes, and a write taken with the link up ends the
+       reload. Another write is let go one cycle after its transfer, which comes back for falls up to 15.75 ns
+       after its data phase, within the 16-cycle crossing bound.
+     - test ``reset_crossed``
+   * - U3
+     - The copy of the table took no status while entries were held, so STATUS read ready 40 cycles after
+       ``est_ready`` at 850 MHz and 44 at 950 MHz (41 and 46 in the bound model after the fix, 29 and 33
+       nominal), against the read age of 48.
+     - major
+     - The held writes sit in registers of their own and the copy takes every status.
+     - reads of STATUS 48 cycles after ``est_ready`` in ``reset_reload_time``
+   * - U4
+     - When a core reset clears the acknowledge of an idle configuration crossing, ``send_busy`` rises while
+       no transfer is open, and a configuration write in that cycle or while the link is in reset changes the
+       held data. The core's end is in reset then and captures nothing. This predates the repairs.
+     - minor
+     - None in the design.
+     - the review's random runs (every run); the testbench's held-data check never met it
+   * - U5
+     - A write open when ``rst_n`` falls ended at the fifth ``hclk`` edge, where the interface said the fourth,
+       when the register file's synchronizer of ``rst_n`` resolved late. This predates the repairs.
+     - minor
+     - None in the design; the interface description states the fifth edge.
+     - the review's runs with metastability
+   * - U6
+     - An estimate taken in the cycles after ``rst_n`` falls is written into the table for a cycle before the
+       table's reset empties it. Nothing shows at the ports.
+     - note
+     - None.
+     - the review's runs with metastability
+   * - U7
+     - In the bound model only, after a core reset of 18.4 cycles, the core end of the configuration crossing
+       left reset while its request synchronizer still held the request from before the reset, took two
+       transfers that were never sent, raised ``est_ready`` early, and the reload's real final transfer wrote
+       the entries again 5.3 ns after ``est_ready`` rose. With at most one edge late, a hand count leaves
+       0.2 ns at 950 MHz and 2.2 ns at 850 MHz within the 16-cycle minimum pulse. This predates the repairs.
+     - minor
+     - None yet; the margin of the minimum pulse at 950 MHz is thin.
+     - the review's bound model only
+   * - U8
+     - In the bound model only, a write just after a fabric reset waited 17 ``hclk`` cycles for the reload,
+       one over the interface's 16 (380 writes in the 850 MHz random runs, 7 at 950 MHz). The held writes play
+       no part.
+     - minor
+     - None.
+     - the review's bound model only

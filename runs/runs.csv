@@ -61,3 +61,5 @@ signoff-13,2026-12-26,all six,whole sign-off,0.046/0.108/0.034/0.068/0.009/0.003
 repair-2,2026-12-26,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,layout trials (make final-bank final-eco),,,,,,A 1435/1426/1443/1433; B 1435/1431/1391/1381,815e691,TARGET_P writes in a core reset kept in the register file: A with eight held entries beside the status copy (+95 flops) and B in the status copy of the table (+9 flops); both over release 1.2's area goals at 850 MHz; B taken; tests reset_targets and reset_target_edge failed before (146 and 221 wait states; 7 of 21 writes lost) and pass; review faults T1 and T2 mended at 8683a02 with test reset_twice and the held-data check
 area-2,2026-12-26,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,layout trials (make final-bank final-eco),0.217/0.085/0.119/-0.003,,0.011/0.012/0.009/0.008,,,1316/1346/1216/1248,8fc5891,the router's cures against switching neighbours left out of the top from the clock tree on (the global-route limit repair had buffered 2124 to 2238 nets with about 2500 cells); the ECO's chain repair takes them back; flow figures on the router's extraction at 8683a02 (sign-off's in signoff-14)
 signoff-14,2026-12-26,all six,whole sign-off,0.046/0.221/0.079/0.068/0.102/0.016,0.000,0.012/0.011/0.011/0.009/0.010/0.010,,0/0/0/0/0/0,4704/1316/1346/4728/1216/1248,8683a02/1d788d5,SIGNOFF PASS at all six: partitions by make signoff at 8683a02; tops by make signoff-grade with the tops' steps at 1d788d5 after the first top runs failed crossings on two unlisted register-file flops; own checks passed at both grades; four hand-offs built
+repair-3,2026-12-26,mlse_bank/mlse_bank_eco/mlse_bank_950/mlse_bank_eco_950,layout and scratch sign-off (make final-bank final-eco; signoff --only timing and logic checks),0.170/0.055/0.006/0.010,0.000,0.011/0.011/0.011/0.009,,,1327/1373/1351/1359,f38e482,TARGET_P entries of a core reset: every reload transfer carries all held writes (4163ed8); held writes in own registers and kept 3 hclk after the reload; a TARGET write waits for the last one (a978487) and ends the reload (f38e482); tests reset_twice_late and reset_reload_time failed on a1833c5 and reset_edge_late and reset_crossed on later RTL and pass; flow bf6e58e: chain heads keep off their partition and constant outputs get port buffers
+signoff-15,2026-12-26,all six,whole sign-off,0.046/0.170/0.055/0.068/0.006/0.010,0.000,0.012/0.011/0.011/0.009/0.011/0.009,,0/0/0/0/0/0,4704/1327/1372/4728/1351/1359,f38e482,SIGNOFF PASS at all six at f38e482: partitions by make signoff; the four tops by make signoff-bank and signoff-eco side by side (the 950 MHz ECO run again alone after running out of memory); then the rest of make signoff-grade; own checks passed at both grades; four hand-offs built
