@@ -15,21 +15,24 @@ whose differences are in section "The 950 MHz speed grade".
 ============ ======================= ============================== ===========================================
 Revision     Top layout              Constraints                    Sign-off
 ============ ======================= ============================== ===========================================
-base         ``build/mlse_bank``     ``mlse_bank_{func,shift}``     signoff-14 (1d788d5), SIGNOFF PASS
-eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` signoff-14 (1d788d5), SIGNOFF PASS
+base         ``build/mlse_bank``     ``mlse_bank_{func,shift}``     signoff-15 (f38e482), SIGNOFF PASS
+eco          ``build/mlse_bank_eco`` ``mlse_bank_eco_{func,shift}`` signoff-15 (f38e482), SIGNOFF PASS
 ============ ======================= ============================== ===========================================
 
-The partition is the same in both. The figures below are those of run signoff-14, which judged the partition
-at commit 8683a02 and the tops at 1d788d5. The top layouts come from the flow of 8fc5891 with the RTL of
-8683a02, and the partition's layout is byte for byte that of signoff-13. They carry the repair of four RTL
-defects of release 1.1 (run record repair-1), and each SRAM's clock passes a clock gate of its own, opened by
-the SRAM's chip enable, which brought the partition's power under release 1.2's goal (run record power-2).
-The register file now keeps every ``TARGET_P`` write of a core reset for the reload, in its copy of the target
-table, which is captured from the core's status snapshot (run record repair-2). From the clock tree on, the top
-is laid out without the router's cures against switching neighbours, and the ECO's repair of its decision
-chains takes them back (run record area-2). At 850 MHz that run passed the partition and both revisions of
-the top, and ``make handoff`` built both revisions' folders from these layouts. Release 1.1 (b5f10bb, run
-signoff-10) is the last release, and its figures are in ``doc/releases.rst``. Constraint names are those of
+The partition is the same in both. The figures below are those of run signoff-15, which judged the partition and
+both tops at commit f38e482. The top layouts come from the flow of bf6e58e with the RTL of f38e482, and the
+partition's layout is byte for byte that of signoff-14, whose RTL it still has. They carry the repair of four
+RTL defects of release 1.1 (run record repair-1), and each SRAM's clock passes a clock gate of its own, opened
+by the SRAM's chip enable, which brought the partition's power under release 1.2's goal (run record power-2).
+The register file keeps every ``TARGET_P`` write of a core reset for the reload in registers of its own, and
+each of the reload's two transfers carries all of them, so the reload stays within 64 cycles and 16 wait states
+(run records repair-2 and repair-3). Its copy of the target table is captured from the core's status snapshot at
+every status transfer. From the clock tree on, the top is laid out without the router's cures against switching
+neighbours, and the ECO's repair of its decision chains takes them back (run record area-2). The head of each of
+the top's scan chains never drives the partition that the chain feeds, and the constant outputs get port buffers
+beside their pins (run record repair-3). At 850 MHz that run passed the partition and both revisions of the top,
+and ``make handoff`` built both revisions' folders from these layouts. Release 1.1 (b5f10bb, run signoff-10) is
+the last release, and its figures are in ``doc/releases.rst``. Constraint names are those of
 ``constraints/*.sdc``.
 
 Pins
@@ -42,10 +45,10 @@ corner.
 =====  =====  ====  ====================  ========================================
 Edge   Layer  Pins  Span (um)             Ports
 =====  =====  ====  ====================  ========================================
-north  M5     12    x 5.868 to 8.268      ``est_power[11:0]``
-north  M5     1     x 7.404               ``est_ready``
-north  M5     1     x 8.460               ``est_valid``
-north  M5     3     x 12.972 to 13.356    ``est_subcarrier[2:0]``
+north  M5     1     x 7.308               ``est_ready``
+north  M5     1     x 10.476              ``est_valid``
+north  M5     3     x 11.820 to 12.492    ``est_subcarrier[2:0]``
+north  M5     12    x 18.540 to 25.548    ``est_power[11:0]``
 north  M5     51    x 55.980 to 64.812    ``eq_data_0[47:0]``, ``eq_count_0[2:0]``
 north  M5     51    x 165.228 to 174.060  ``eq_data_1[47:0]``, ``eq_count_1[2:0]``
 north  M5     51    x 274.572 to 283.404  ``eq_data_2[47:0]``, ``eq_count_2[2:0]``
@@ -64,22 +67,22 @@ south  M5     17    x 784.236 to 785.772  ``dec_valid_6``, ``dec_symbols_6[15:0]
 south  M5     17    x 844.620 to 846.156  ``dec_symbols_7[15:0]``, ``dec_valid_7``
 west   M4     18    y 0.780 to 132.684    ``scan_in[17:0]``
 west   M4     32    y 0.972 to 142.284    ``hwdata[31:0]``
-west   M4     32    y 49.356 to 100.236   ``hrdata[31:0]``
-west   M4     1     y 69.036              ``hresp``
-west   M4     18    y 69.132 to 133.452   ``scan_out[17:0]``
-west   M4     1     y 90.060              ``clk``
-west   M4     1     y 93.324              ``hclk``
-west   M4     12    y 94.860 to 142.572   ``haddr[11:0]``
-west   M4     1     y 96.108              ``hready``
-west   M4     3     y 96.396 to 97.356    ``hsize[2:0]``
-west   M4     1     y 96.780              ``hwrite``
-west   M4     1     y 97.452              ``hsel``
-west   M4     2     y 97.548 to 142.380   ``htrans[1:0]``
-west   M4     1     y 98.316              ``hreadyout``
-west   M4     1     y 108.108             ``hresetn``
-west   M4     1     y 108.780             ``rst_n``
-west   M4     1     y 124.140             ``scan_en``
-west   M4     1     y 124.332             ``test_mode``
+west   M4     32    y 47.820 to 84.204    ``hrdata[31:0]``
+west   M4     18    y 73.452 to 133.452   ``scan_out[17:0]``
+west   M4     1     y 73.932              ``hresp``
+west   M4     12    y 81.612 to 142.572   ``haddr[11:0]``
+west   M4     1     y 82.476              ``hclk``
+west   M4     1     y 83.052              ``hready``
+west   M4     1     y 83.916              ``clk``
+west   M4     1     y 84.012              ``hwrite``
+west   M4     3     y 84.300 to 84.684    ``hsize[2:0]``
+west   M4     1     y 84.396              ``hsel``
+west   M4     2     y 84.492 to 142.380   ``htrans[1:0]``
+west   M4     1     y 86.220              ``hreadyout``
+west   M4     1     y 98.700              ``hresetn``
+west   M4     1     y 99.468              ``rst_n``
+west   M4     1     y 121.068             ``scan_en``
+west   M4     1     y 121.164             ``test_mode``
 =====  =====  ====  ====================  ========================================
 
 ===  ======  =====  ======  ==========
@@ -129,15 +132,15 @@ partition's clock pin on its south edge. ``hclk`` has an ordinary tree inside th
 
 The port budgets count from the mean clock arrival at the bank's own registers, not from the pin. The chip's
 tree must therefore treat each clock pin as a sink with that insertion delay, so that the registers on both
-sides of a port see the clock together. The top's timing views carry it as a clock tree path. Signoff-14
-measured these mean arrivals at the base revision (the ECO revision's ``clk`` arrivals are 0.696, 0.557 and
-0.475 ns, its ``hclk`` arrivals the same):
+sides of a port see the clock together. The top's timing views carry it as a clock tree path. Signoff-15
+measured these mean arrivals at the base revision (the ECO revision's ``clk`` arrivals are 0.699, 0.560 and
+0.479 ns, its ``hclk`` arrivals the same):
 
 ======== ========= ========= =========
 Clock    SS        TT        FF
 ======== ========= ========= =========
-``clk``  0.694 ns  0.555 ns  0.474 ns
-``hclk`` 0.123 ns  0.092 ns  0.074 ns
+``clk``  0.693 ns  0.555 ns  0.474 ns
+``hclk`` 0.135 ns  0.102 ns  0.084 ns
 ======== ========= ========= =========
 
 Resets
@@ -183,11 +186,11 @@ every M7 strap, so the chip grid's own drop from the bumps to M7 comes on top of
 ================================ ========================== =========================================
 Figure                           Value                      Run
 ================================ ========================== =========================================
-bank power, workload at TT       247.92 mW (ECO 248.15 mW)  signoff-14
-of which partitions              8 x 30.33 mW               signoff-14 (the configuration's figure)
-partition power, its own run     30.33 mW                   signoff-14
-static drop, top                 0.54% (VDD), 0.54% (VSS)   signoff-14, both revisions
-static drop, partition           0.54% (VDD), 0.52% (VSS)   signoff-14
+bank power, workload at TT       247.86 mW (ECO 248.13 mW)  signoff-15
+of which partitions              8 x 30.33 mW               signoff-15 (the configuration's figure)
+partition power, its own run     30.33 mW                   signoff-15
+static drop, top                 0.54% (VDD), 0.54% (VSS)   signoff-15, both revisions
+static drop, partition           0.54% (VDD), 0.52% (VSS)   signoff-15
 ================================ ========================== =========================================
 
 At 248 mW the bank draws about 355 mA. The power is an estimate. The SRAM has a typical view only, and each
@@ -252,22 +255,22 @@ widens the sample, estimate and decision budgets to 50%, with buffers as the onl
 provisions"). No flop is added, the partitions keep their GDS, LEF, views and netlist, and the top's clock tree
 is frozen. The AHB-Lite and scan budgets stay as in the base.
 
-Sign-off figures of the two revisions, both from signoff-14 (1d788d5):
+Sign-off figures of the two revisions, both from signoff-15 (f38e482):
 
 ====================================== ======================== ========================
 Figure                                 base                     eco
 ====================================== ======================== ========================
-setup slack, func, SS                  +0.221 ns                +0.079 ns
-worst setup path                       ``scan_in[9]`` in        ``est_power[5]`` in
-decision outputs, setup at SS          +0.298 ns (40%)          +0.205 ns (50%)
-hold slack, SS / FF                    +0.028 / +0.011 ns       +0.028 / +0.011 ns
+setup slack, func, SS                  +0.170 ns                +0.055 ns
+worst setup path                       ``scan_in[13]`` in       ``est_power[4]`` in
+decision outputs, setup at SS          +0.173 ns (40%)          +0.086 ns (50%)
+hold slack, SS / FF                    +0.033 / +0.011 ns       +0.033 / +0.011 ns
 static drop, VDD / VSS                 0.54% / 0.54%            0.54% / 0.54%
-power, workload at TT                  247.92 mW                248.15 mW
-placed standard cells of the top       9,355                    9,626
-instances added / moved / resized      --                       672 / 277 / 264 (1,213 of 2,000)
-instances removed                      --                       401 (repeaters of the old paths)
+power, workload at TT                  247.86 mW                248.13 mW
+placed standard cells of the top       9,259                    9,744
+instances added / moved / resized      --                       719 / 307 / 285 (1,311 of 2,000)
+instances removed                      --                       234 (repeaters of the old paths)
 clock tree, logic, outline, ports      --                       0 changes each (frozen check)
-flat timing, setup / hold              +46.2 / +11.2 ps         +46.2 / +11.2 ps
+flat timing, setup / hold              +46.2 / +11.1 ps         +46.2 / +11.1 ps
 ====================================== ======================== ========================
 
 The ECO's run record (``runs/eco-1_east_decisions.rst``) gives each partition's decision slack before and after
@@ -276,16 +279,18 @@ the change and the congestion at the east end; its picture is ``doc/images/mlse_
 The 950 MHz speed grade
 -----------------------
 
-The faster grade is the same bank with the core clock at 950 MHz: the same pins, outline, floorplan, supplies,
-resets, scan and revisions, from the same RTL. What changes for chip integration is the core clock, the budgets
+The faster grade is the same bank with the core clock at 950 MHz: the same ports, outline, floorplan, supplies,
+resets, scan and revisions, from the same RTL. The layout places the signal pins along the same edges but not
+at the same points, so the grade's pin table must be read from its own DEF (``scripts/pin_table.py --def
+build/grade_950/mlse_bank/final.def``). What changes for chip integration is the core clock, the budgets
 that follow it in ps, the clock arrivals and the power. Release 1.1 (b5f10bb, run signoff-10) signed both grades
-off. The figures below are those of signoff-14, the partition's at 8683a02 and the tops' at 1d788d5, on
-layouts made as at 850 MHz. At this grade the top also gives spare setup slack back on its global routes,
-with cells sized only, and the ECO stage sizes down hold cells on estimate inputs whose setup is short (run
-record area-1). On these layouts the ECO found no such hold cell to size down. Signoff-14 passed the grade's
-partition and both revisions of the top, the ECO revision with 1,150 cells added, moved and resized (464 /
-323 / 363) against the plan's 2,000, and ``make GRADE=950 handoff`` built both revisions' folders. The ECO's
-own configuration splits that bound as 700 added, 400 moved and 900 resized.
+off. The figures below are those of signoff-15, the partition's and the tops' at f38e482, on layouts made as at
+850 MHz. At this grade the top also gives spare setup slack back on its global routes, with cells sized only,
+and the ECO stage sizes down hold cells on estimate inputs whose setup is short (run record area-1). On these
+layouts the ECO found no such hold cell to size down. Signoff-15 passed the grade's partition and both revisions
+of the top, the ECO revision with 1,219 cells added, moved and resized (641 / 281 / 297) against the plan's
+2,000, and ``make GRADE=950 handoff`` built both revisions' folders. The ECO's own configuration splits that
+bound as 700 added, 400 moved and 900 resized.
 
 =========== ========= =================== ================= ==============================================
 Clock       Port      ``func``            ``shift``         Change from the 850 MHz grade
@@ -315,29 +320,29 @@ every port in ``shift``             own   40% of 10 ns (4,000 ps)          as ba
 The grade's partition clocks its own registers as the 850 MHz one does; its timing views carry that insertion.
 Mean ``clk`` arrivals at the bank's registers: sign-off's figure at SS, and the layout flow's clock reports on
 its own extraction at the three corners (``build/grade_950/LEVEL/clock_final_CORNER.txt``), which read ``clk``
-about 34 ps earlier at SS than sign-off:
+about 16 ps earlier at SS than sign-off:
 
 ======================== ============ ========= ========= =========
 Revision                 sign-off SS  flow SS   flow TT   flow FF
 ======================== ============ ========= ========= =========
-base, ``clk``            0.680 ns     0.647 ns  0.517 ns  0.441 ns
-eco, ``clk``             0.686 ns     0.652 ns  0.521 ns  0.444 ns
-both, ``hclk``           0.109 ns     0.106 ns  0.078 ns  0.063 ns
+base, ``clk``            0.659 ns     0.643 ns  0.515 ns  0.440 ns
+eco, ``clk``             0.662 ns     0.646 ns  0.517 ns  0.441 ns
+both, ``hclk``           0.132 ns     0.131 ns  0.100 ns  0.083 ns
 ======================== ============ ========= ========= =========
 
-Power and drop of the grade, from signoff-14 (workload at TT, SRAMs on their typical view plus 3 mW each):
+Power and drop of the grade, from signoff-15 (workload at TT, SRAMs on their typical view plus 3 mW each):
 
 ================================ ========================== =========================================
 Figure                           Value                      Run
 ================================ ========================== =========================================
-bank power                       264.26 mW (ECO 264.51 mW)  signoff-14
-of which partitions              8 x 32.34 mW               signoff-14 (the configuration's figure)
-partition power, its own run     32.34 mW                   signoff-14
-static drop, top                 0.58% (VDD), 0.57% (VSS)   signoff-14, both revisions
-static drop, partition           0.55% (VDD), 0.54% (VSS)   signoff-14
+bank power                       264.53 mW (ECO 264.66 mW)  signoff-15
+of which partitions              8 x 32.34 mW               signoff-15 (the configuration's figure)
+partition power, its own run     32.34 mW                   signoff-15
+static drop, top                 0.58% (VDD), 0.57% (VSS)   signoff-15, both revisions
+static drop, partition           0.55% (VDD), 0.54% (VSS)   signoff-15
 ================================ ========================== =========================================
 
-At 264 mW the bank draws about 380 mA at 0.7 V. The chip grid's own drop to M7 comes on top, as at 850 MHz.
+At 265 mW the bank draws about 380 mA at 0.7 V. The chip grid's own drop to M7 comes on top, as at 850 MHz.
 
 Which views belong to which grade: each grade's views are built from its own layouts and runs, and the two must
 not be mixed, because the partition's timing views and the top's SDC differ in the clock and every budget.
@@ -398,8 +403,8 @@ What is not covered
 -------------------
 
 * The rule deck samples windows of each die: 273 of the top's 1,365 windows at each revision and 36 of the
-  partition's 120, in signoff-6, signoff-9, signoff-12, signoff-13 and signoff-14. Windows outside that
-  draw are unchecked.
+  partition's 120, in signoff-6, signoff-9, signoff-12, signoff-13, signoff-14 and signoff-15. Windows
+  outside that draw are unchecked.
 * The SRAM (``fakeram7_128x64``) has no layout. Its cells are empty in both GDS files and were judged by their
   LEF pins, so the chip must merge a real SRAM layout before tape-out.
 * Power, drop and every path into an SRAM rest on the SRAM's typical view.

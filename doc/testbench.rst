@@ -523,3 +523,18 @@ stand. The register file's 94 of the previous paragraph (``write_enable && is_ta
 ``reset_sweep``, ``reset_write`` and ``reset_targets`` caught it. The target unit's 12 was caught by the
 ``target_change`` and ``broadcast`` run as before. Lines and branches were covered at 99.5% in the partition
 and 99.7% at the top, and every bench run gave 4.8 decisions a cycle and a latency of 246 cycles.
+
+The run signoff-15 drew the mutants of both grades again at f38e482. The partition's RTL is unchanged, and its
+draw left the same survivors at each grade, 2, 20, 21, 26, 94 and 105 (26 of 30 and 18 of 20), with 10 set aside
+by rule. The tops were drawn on the register file that keeps the ``TARGET_P`` writes of a core reset in registers
+of their own, ``held_target_q``, and whose copy of the target table takes every status transfer. All four tops
+drew the same mutants with the same verdicts and left 4, 90 and 103 (29 of 30 and 18 of 20), again on the lines
+and conditions of the earlier 5, 90 and 103, so their verdicts in the table above stand. The register file's 94 of
+signoff-14 has no counterpart in this RTL. The write of entry 0's table copy during a reset, which that mutant
+changed, is gone, because a TARGET write in a core reset now goes to ``held_target_q`` and ``table_target_q`` is
+written only by status transfers. In this draw 94 is a mutant of ``u_detector_0`` (``step_valid`` stuck at 0 in
+the level table's load condition), and ``disable`` catches it. The draw held two mutants of the register file, a
+constant bit of the THRESHOLD address decode (11) and ``hready`` stuck at 1 where the address phase is taken
+(108), and ``power_up+registers`` caught both. The target unit's 12 was caught by the ``target_change`` and
+``broadcast`` run as before. Lines and branches were covered at 99.5% in the partition and 99.7% at the top, and
+every bench run gave 4.8 decisions a cycle and a latency of 246 cycles.
